@@ -1,0 +1,42 @@
+{
+  "top": "vma",
+  "files": [
+    "rtl/vma_pkg.sv",
+    "rtl/vma_icg.sv",
+    "rtl/vma_sram.sv",
+    "rtl/vma_bank_pins.sv",
+    "rtl/vma_bank_scoreboard.sv",
+    "rtl/vma_bank_arbiter.sv",
+    "rtl/vma_bank_staging.sv",
+    "rtl/vma_bank.sv",
+    "rtl/vma_rst_sync.sv",
+    "rtl/vma_ingress.sv",
+    "rtl/vma_egress.sv",
+    "rtl/vma_matcher.sv",
+    "rtl/vma_regs.sv",
+    "rtl/vma.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "clk_reg", "period_ns": 1.886, "target_ns": 1.886}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "vma_tb",
+    "files": ["model/vma_ref_pkg.sv", "tb/vma_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=idle"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vma_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "vma_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/vma.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,138 @@
+Nantes-VMA design review
+========================
+
+The plan was reviewed by working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the budgets. Each row gives the failing
+case, its severity, what was done and what shows it. A second review of the
+plan added rows S1 to S4. "Open" in the last column means that the test or run
+named there has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One eye is 16 beats behind, so a header is written without a bypass into
+       its staging, and the geometry engine then pauses before the end beat. A
+       whole-packet refill leaves nothing staged when the header's grant comes,
+       and reading both words together delivers a stale end beat.
+     - serious
+     - Refill word by word and never past the last written word. A staging that
+       holds the last written word has caught up and takes the bypass, also in
+       a cycle in which a refill lands.
+     - bank pipeline model; testbench run ``random`` with one eye lagging and
+       pauses inside packets
+   * - R2
+     - A core reset alone while the left raster core holds 48 beats reloads 48
+       credits, and the raster core then returns 48 more. Stale tokens retire new
+       barriers, and a reset between header and end beat makes ingress take the
+       end beat as a header.
+     - serious
+     - A core reset is a reset of both links. The geometry engine restarts at a
+       header, the raster cores are reset with the block, each link starts at
+       zero credits and pulses during reset are ignored.
+     - testbench run ``core_reset`` at the minimum length, from a random start,
+       with an access in the first cycle after it
+   * - R3
+     - With the divider inside, the AXI master's own divide-by-two is in the
+       opposite phase half of the time and leaves 188 ps after the 755 ps budget.
+       A divider held in reset also stops ``clk_reg``, so its own synchronizer
+       never releases.
+     - serious
+     - ``clk_reg`` enters on its own port, divided outside and in phase at the
+       boundary. The SDC makes it a generated clock of ``clk`` at that port, and
+       ``reg_rst_n`` is synchronized on ``clk_reg``.
+     - sign-off timing of the AXI ports and of ``clk`` to ``clk_reg`` paths;
+       testbench run ``reg_reset``
+   * - R4
+     - Beats sent at one a cycle and counted on the register clock show 2,048
+       after 4,096 beats.
+     - moderate
+     - Counters and status live in the core domain and are read over the
+       synchronous crossing.
+     - testbench run ``registers``, which compares the counters with the bench's
+       own count after traffic at full rate
+   * - R5
+     - A spurious left token while the left eye is 100 beats short of the barrier
+       retires it early. A token returned on the barrier's header raises a false
+       barrier-order error.
+     - moderate
+     - A token counts only after that eye has been granted the barrier's end
+       beat. Any other is dropped and sets the token error.
+     - message model; testbench run ``barrier`` with spurious and early tokens
+   * - R6
+     - Counting our part of the credit loop as 6 cycles leaves out the credit pin
+       register and the counter, and a raster core sized from it runs at 889
+       beats per kcycle.
+     - moderate
+     - Count every register from the grant register back to the grant register:
+       9 cycles, stated once in the interface note.
+     - testbench run ``workload`` with each buffer at exactly 9 + 1 beats, which
+       must read 1000 beats per kcycle
+   * - R7
+     - The bank as planned is about 9,000 cells, not 22,000, so at 53% it is
+       about 5,200 um2, smaller than a square around the 84 um SRAM, and the die
+       is 1.5:1 upright or 2.7:1 turned.
+     - serious
+     - The trial synthesis corrects the planned size and NUM_BANKS stays at 8.
+       The floorplan study holds 53% and 12 um channels and reports the aspect,
+       listed as a miss if more than 10% off 2:1. Nothing is added to reach a
+       size.
+     - trial synthesis count and floorplan study in the run records
+   * - R8
+     - 350 ps of trunk, 200 ps in the bank and the 25 ps port driver come to
+       604 ps with the late derate, over the 595 ps cap.
+     - moderate
+     - Plan 300 + 200 + 25 = 525 ps, 551 ps derated, and measure at SS with the
+       derate and the port driver.
+     - insertion-delay script on the final layout, flat across both levels
+       (open)
+   * - R9
+     - Sizing the bank at 53% before the scan-flop swap puts it at 56% after the
+       swap, before any repair.
+     - moderate
+     - Size from the netlist after the swap, with the ECO room inside the 53%.
+     - floorplan check script in CI
+   * - R10
+     - A window that opens at the first accepted header holds only 4,086 beats
+       and reads 997.6 beats per kcycle. A barrier inside it leaves a bubble.
+     - moderate
+     - The window opens at that eye's first beat and holds no barrier.
+     - testbench run ``workload``
+   * - S1
+     - Both resets are released at cycle 0 and the raster core starts its credit
+       pulses at cycle 2, while the block's sequencer is still in reset until
+       cycle 6. The pulses are lost for good, and with a buffer of exactly the
+       round trip that eye never reaches one beat per cycle, or never gets a beat.
+     - serious
+     - A registered ``eyl_link_ready`` and ``eyr_link_ready`` output per eye. The
+       raster core hands over its buffer only after it has seen it high.
+     - testbench run ``core_reset``, with both orders of reset release and
+       pulses sent early
+   * - S2
+     - The ``clk`` to ``clk_reg`` crossing is signed off with no skew between
+       the two ports, so 40 ps of lag in the outside divider takes 40 ps of hold
+       slack from every crossing path.
+     - moderate
+     - The integration notes allow 30 ps between the ports, and the SDC applies
+       it as early and late source latency on ``clk_reg``.
+     - sign-off timing of ``clk`` to ``clk_reg`` paths in both corners (open)
+   * - S3
+     - The top's drop check has no load for the eight banks, so it can meet 2%
+       with its own cells alone.
+     - moderate
+     - Each bank counts at the top with its own run's measured power, which
+       includes its SRAM's 3 mW.
+     - sign-off drop check of ``vma`` (open)
+   * - S4
+     - The floorplan study could pick an SRAM turned by a quarter, which a FinFET
+       process can't build, and DRC on an abstract would not see it.
+     - serious
+     - Only R0, R180, MX and MY are allowed for the SRAM. The die's aspect comes
+       from the bank's shape and arrangement.
+     - floorplan check script in CI

@@ -1,0 +1,462 @@
+Nantes-VMA interface
+====================
+
+Nantes-VMA takes each primitive once from the geometry engine and delivers it,
+in order, to the raster cores of both eyes. This note gives what is seen at the
+ports of the top level ``vma`` and of the bank partition ``vma_bank``, and at the
+AXI4-Lite registers. Cycle numbers count rising edges of ``clk``.
+
+Packets
+-------
+
+Every packet is two 128-bit beats: a header, then the end beat. Stream position
+``p`` counts accepted beats from zero after a core reset, so packet ``n`` holds
+beats ``2n`` and ``2n + 1``.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - type
+     - ``4'h1`` marks a barrier, every other value a primitive
+   * - 127:4
+     - payload
+     - carried unchanged
+
+The end beat is payload only. Barriers are stored and delivered like primitives.
+Packet ``n`` is steered to bank ``n mod NUM_BANKS`` at slot
+``(n / NUM_BANKS) mod 128``, and its header and end beat are SRAM words ``2s``
+and ``2s + 1`` of that bank.
+
+A packet's epoch is the number of barriers ahead of it in the stream, modulo 8.
+A barrier belongs to the epoch before itself.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.943 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by two outside the block, rising with every
+       second rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``ing_valid``, ``ing_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - ingress handshake
+   * - ``ing_data``
+     - in
+     - 128
+     - ``clk``
+     - ingress beat
+   * - ``ing_rsvd``
+     - in
+     - 1
+     - ``clk``
+     - reserved, drive 0
+   * - ``eyl_valid``
+     - out
+     - 1
+     - ``clk``
+     - left-eye beat present
+   * - ``eyl_last``
+     - out
+     - 1
+     - ``clk``
+     - the beat is an end beat
+   * - ``eyl_data``
+     - out
+     - 128
+     - ``clk``
+     - left-eye beat
+   * - ``eyl_rsvd``
+     - out
+     - 1
+     - ``clk``
+     - reserved, reads 0
+   * - ``eyl_link_ready``
+     - out
+     - 1
+     - ``clk``
+     - the left sequencer counts credits and tokens
+   * - ``eyl_credit``
+     - in
+     - 1
+     - ``clk``
+     - one beat of credit per cycle high
+   * - ``eyl_bar``
+     - in
+     - 1
+     - ``clk``
+     - one barrier token per cycle high
+   * - ``eyr_*``
+     - 
+     - 
+     - ``clk``
+     - right eye, as for the left
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - 
+     - 
+     - ``clk_reg``
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - 
+     - 
+     - ``clk_reg``
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - 
+     - 
+     - ``clk_reg``
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - 
+     - 
+     - ``clk_reg``
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - 
+     - 
+     - ``clk_reg``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``NUM_BANKS``
+     - 
+     - scan chains, one through each bank
+
+Every input is sampled on the rising edge of its clock, and every output comes
+from a register. ``scan_out`` reads 0 in the RTL, since the chains are stitched
+in layout.
+
+Ingress
+-------
+
+A beat is accepted in every cycle in which ``ing_valid`` and ``ing_ready`` are
+both high. Once ``ing_valid`` is raised it must stay high, with ``ing_data``
+unchanged, until the beat is accepted. Beats alternate header and end beat,
+starting with a header after every core reset, and the geometry engine may pause
+for any number of cycles between any two beats, also inside a packet.
+
+``ing_ready`` comes from a register. It is low during a core reset and rises
+within 8 cycles after ``rst_n`` rises at the port. It falls when the skid buffer holds a
+beat that could not move on, which happens in two cases:
+
+- the next header's bank has no free entry, because both eyes have not yet taken
+  the packet that held it 128 packets earlier;
+- four barriers are outstanding and the next beat is a header. Ingress therefore
+  always accepts a barrier's end beat.
+
+A barrier is outstanding from the acceptance of its header until the cycle in
+which it retires.
+
+Eye links
+---------
+
+The left eye's link is described; the right eye's is the same with ``eyr_``.
+
+In every cycle with ``eyl_valid`` high the block drives one beat on
+``eyl_data``, with ``eyl_last`` high on end beats. Beats come in stream order,
+each exactly once, with no gaps in the stream, and ``eyl_data``, ``eyl_last`` and
+``eyl_rsvd`` are zero in cycles with ``eyl_valid`` low. The raster core can't
+stall the link. It hands the block one credit for each beat of buffer space.
+
+- After a core reset the block holds zero credits and ``eyl_link_ready`` is low.
+  ``eyl_link_ready`` rises within 8 cycles after ``rst_n`` rises at the port and
+  stays high until the next core reset.
+- Pulses on ``eyl_credit`` and ``eyl_bar`` are ignored while ``eyl_link_ready``
+  is low. The raster core starts handing over its buffer, one credit per cycle
+  high on ``eyl_credit``, only after it has seen ``eyl_link_ready`` high. So the
+  order in which the two resets are released does not matter.
+- The block spends one credit on each beat and never sends a beat without one.
+  It can hold at most 255 credits, so a raster core's buffer is at most 255 beats.
+- A beat is sent when it has been accepted, lies within the barrier limit and a
+  credit is held. With credits to spare this is one beat per cycle.
+
+Latency
+~~~~~~~
+
+On an idle block holding credits, a header accepted at edge 0 is on
+``eyl_data`` and ``eyr_data`` after edge 10, so the latency is 10 cycles against
+the specification's limit of 12. While credits last and no barrier holds the
+eye back, every beat follows ten cycles after its own acceptance.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+Our part of the credit loop is 9 cycles: 6 from the grant that spends a credit
+to the beat on ``eyl_data``, and 3 from a pulse on ``eyl_credit`` to the next
+grant that it pays for (pin register, credit counter, grant register). A raster
+core that raises ``eyl_credit`` ``k`` cycles after the cycle in which a beat was
+on ``eyl_data`` closes the loop in ``9 + k`` cycles, and needs a buffer of at
+least ``9 + k`` beats for one beat per cycle. Bridge registers add to ``k``. A
+raster core that answers from a register in the next cycle has ``k = 1`` and
+needs 10 beats.
+
+Barriers and tokens
+~~~~~~~~~~~~~~~~~~~
+
+No beat of a packet behind a barrier reaches either eye before both eyes have
+returned that barrier's token. An eye's raster core returns a token, one cycle
+high on ``eyl_bar``, after it has received the barrier's end beat.
+
+- A token counts for the oldest outstanding barrier that does not yet hold that
+  eye's token, and only if the block has already granted that eye the barrier's
+  end beat. Any other token is dropped and sets that eye's token error.
+- A barrier retires in the cycle after it holds both tokens. Each eye can be
+  sent at most up to the end beat of the oldest outstanding barrier, and beats
+  behind it only once the retirement has reached every bank.
+- A token that arrives in the cycle in which a barrier retires is matched
+  against the barriers that remain.
+
+Every beat is delivered with the epoch of its packet. A bank that delivers a
+beat whose packet's epoch differs from the released epoch (the retired barrier
+count modulo 8) sets the barrier-order error. This never happens in a correct
+block, since the limit holds every eye back.
+
+Registers
+---------
+
+The AXI4-Lite slave runs on ``clk_reg``, with a 12-bit byte address and 32-bit
+data, and without ``PROT``. It takes one write and one read at a time. A write
+is taken when both its address and its data have been accepted, in either order
+or together, and its response follows in the next cycle. A read's data follows
+its address in the next cycle. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` come from registers and are low during a register reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - ``0x000``
+     - ``CONFIG``
+     - RO
+     - [7:0] ``NUM_BANKS``, [15:8] entries per bank (128)
+   * - ``0x004``
+     - ``STATUS``
+     - RO
+     - [7:0] left credits held, [15:8] right credits held, [18:16] barriers
+       outstanding
+   * - ``0x008``
+     - ``RETIRED``
+     - RO
+     - barriers retired since core reset
+   * - ``0x00C``
+     - ``ERROR``
+     - RO
+     - [0] barrier-order error of any bank, [1] left token error, [2] right token
+       error, each sticky until a core reset
+   * - ``0x010``
+     - ``PACKETS``
+     - RO
+     - packets accepted (counted at the header)
+   * - ``0x014``
+     - ``LEFT_BEATS``
+     - RO
+     - beats sent on the left link
+   * - ``0x018``
+     - ``RIGHT_BEATS``
+     - RO
+     - beats sent on the right link
+   * - ``0x01C``
+     - ``SCRATCH``
+     - RW
+     - 32 bits, written by byte under ``axi_wstrb``
+
+Counters are 32 bits and wrap. Status and counters live in the core domain and
+are read over the synchronous crossing, so no core event is missed. A read
+returns the value held in the core domain at the ``clk`` edge that coincides
+with the ``clk_reg`` edge that accepts the read address. Writes to read-only
+registers are ignored and answered ``OKAY``. Any address above ``0x01C`` is
+answered ``SLVERR``, and such reads return zero. The two low address bits are
+ignored.
+
+Clocks and resets
+-----------------
+
+``clk_reg`` is ``clk`` divided by two outside the block and enters on its own
+port. Its rising edges must arrive within 30 ps of every second rising edge of
+``clk`` at the ports, and the block is timed with that skew. Only ``clk`` to
+``clk_reg`` paths cross, from the core domain's status and counters to the read
+data.
+
+Each reset port is asynchronous, is synchronized on its own clock by two
+registers, and then passes a registered tree. All core-domain logic, the banks
+included, leaves reset on the same edge, five edges after ``rst_n`` rises at the
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n`` alone
+     - 4 cycles of ``clk``
+     - Clears ingress, banks, sequencers, matcher, counters and errors. Each link
+       restarts at zero credits with ``eyl_link_ready`` low, and the geometry
+       engine and both raster cores must be reset with the block. The register
+       domain keeps running; reads during the reset return the core domain's
+       reset values.
+   * - ``reg_rst_n`` alone
+     - 4 cycles of ``clk_reg``
+     - Clears the AXI slave and ``SCRATCH``. Traffic runs on, and the counters
+       keep counting. The AXI master must be reset with it.
+   * - both
+     - the longer of the two
+     - Both of the above.
+
+The minimum lengths come from the two synchronizer registers, which must sample
+the reset low at least once, plus margin so that every register of the tree sees
+at least one cycle of reset; the register domain's length also covers a ``clk``
+phase of ``clk_reg``. A core reset held for four ``clk`` cycles always spans
+two ``clk_reg`` edges, so the register domain reads the cleared counters at least
+once. The first access after a reset ends is served: a beat offered in the cycle
+in which ``ing_ready`` first rises is accepted, and an AXI request offered in the
+first cycle in which the ready rises is taken.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - outcome
+   * - a write and a refill read at one bank
+     - The write takes the SRAM. The refill read waits for the next cycle without
+       a write.
+   * - both ports of a bank want the same word
+     - One read fills both stagings.
+   * - the two ports want different words
+     - The read arbiter alternates between them. The order is free at the ports,
+       since each port's stream order is kept.
+   * - a write bypasses into a staging in the cycle in which that staging's
+       refill read lands
+     - Both words are staged, the read word ahead of the written one.
+   * - a token and a retirement
+     - The token is matched against the barriers that remain.
+   * - both eyes free the same entry
+     - One free pulse.
+   * - an AXI read and write of one register
+     - The read returns the value before the write.
+   * - a credit pulse and a grant
+     - The counter takes both, so it stays unchanged.
+
+Bank partition
+--------------
+
+Every port of ``vma_bank`` is on ``clk`` and has a register at the pin, so the
+cycle numbers below count from the bank's pin registers. ``rst_n`` is
+synchronous and comes from the top's reset tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1
+     - scan
+   * - ``wr_valid``, ``wr_end``
+     - in
+     - 1
+     - a beat for this bank, and whether it is the end beat
+   * - ``wr_data``
+     - in
+     - 128
+     - the beat
+   * - ``wr_rsvd``
+     - in
+     - 1
+     - reserved
+   * - ``wr_epoch``
+     - in
+     - 3
+     - the packet's epoch
+   * - ``fr_valid``
+     - out
+     - 1
+     - an entry was freed
+   * - ``po_grant``
+     - in
+     - 1
+     - drive the outer port's next beat
+   * - ``po_valid``, ``po_end``
+     - out
+     - 1
+     - beat driven, and whether it is the end beat
+   * - ``po_data``
+     - out
+     - 128
+     - the beat, zero when not driven
+   * - ``po_rsvd``
+     - out
+     - 1
+     - reserved, reads 0
+   * - ``pi_*``
+     - 
+     - 
+     - inner port, as for the outer
+   * - ``ep_release``
+     - in
+     - 3
+     - released epoch
+   * - ``ep_error``
+     - out
+     - 1
+     - sticky barrier-order error
+
+- Writes come in stream order for this bank, header then end beat, with at most
+  two in any ``2 x NUM_BANKS`` cycles. A write is in the SRAM, and bypassed into
+  any staging that has caught up, one cycle after it is in the pin register.
+- A grant is held by the top until the granted beat is staged: it reaches the
+  pin register at least one cycle after the beat's write did.
+- Each grant drives the port's next beat for one cycle, one cycle after the grant
+  is in the pin register. In every other cycle the port drives zero.
+- Once both ports have driven an entry's end beat, ``fr_valid`` is high for one
+  cycle, one cycle after the later of the two.
+- ``ep_error`` rises one cycle after a driven beat whose entry's epoch differs
+  from ``ep_release`` and stays high until reset.

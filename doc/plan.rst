@@ -1,0 +1,251 @@
+Nantes-VMA implementation plan
+==============================
+
+Nantes-VMA is the stereo viewport multicast arbiter of a headset GPU. The
+geometry engine sends each primitive once, and the block delivers it in order to
+the raster cores of both eyes, holding it until both have taken it. Barriers
+divide the stream into epochs. The block is built in ASAP7 for 1.06 GHz
+(0.943 ns) at SS, 0.63 V and 100 C, as eight hardened bank partitions
+(``vma_bank``) under the top level ``vma``. What is seen at the ports and
+registers is specified in the interface note, and this note covers how it is
+built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - job
+   * - ingress
+     - ``vma_ingress``
+     - top, west column
+     - skid buffer, stream position, steering, one free-entry counter per bank,
+       epoch count, write broadcast
+   * - bank partition
+     - ``vma_bank``, ``u_bank0`` to ``u_bank7``
+     - partition
+     - SRAM of 128 packets, scoreboard, read arbiter, two cut-through stagings
+   * - egress sequencers
+     - ``vma_egress``, ``u_egress_l`` and ``u_egress_r``
+     - top, north and south strips
+     - credit counter, grant, return OR tree, link output register
+   * - barrier matcher
+     - ``vma_matcher``
+     - top, west column
+     - four outstanding barriers, token matching, limit, released epoch
+   * - registers
+     - ``vma_regs``
+     - top, west column, on ``clk_reg``
+     - AXI4-Lite slave over the core domain's status and counters
+   * - wrappers
+     - ``vma_sram``, ``vma_icg``, ``vma_rst_sync``
+     - both
+     - the SRAM macro, the kit's clock gate, the reset synchronizer
+
+Pipeline
+--------
+
+Edge 0 is the rising edge at which a header is accepted at the port. Ingress
+never stalls a beat once it has left the steering stage, so the write side and
+the notice side stay in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - write side
+     - grant and return side
+   * - 0
+     - ingress input register
+     -
+   * - 1
+     - numbering and steering
+     -
+   * - 2
+     - broadcast register, west end of the spine
+     - accept notice leaves
+   * - 3
+     - broadcast register, mid spine
+     - notice registered in the sequencer
+   * - 4
+     - bank pin register
+     - grant register
+   * - 5
+     - SRAM write and staging bypass
+     - grant column register
+   * - 6
+     -
+     - grant in the bank pin register
+   * - 7
+     -
+     - bank output register
+   * - 8
+     -
+     - column register in the strip
+   * - 9
+     -
+     - centre register
+   * - 10
+     -
+     - link output register, first beat out
+
+The latency is therefore 10 cycles, two under the specification's limit of 12.
+
+Grant rule
+~~~~~~~~~~
+
+A grant must never reach a bank before its beat is staged there. The write path
+takes W = 5 cycles from acceptance to the staging, the notice A = 3 cycles to
+the sequencer, and the grant G = 3 cycles from the sequencer's decision to the
+bank's pin register. A port that has caught up needs A + G >= W + 1, and we have
+6 >= 6 with nothing to spare, so no register may be removed from the notice or
+grant path, nor added to the write path. A port that is behind refills word by
+word. A bank's next grant after an end beat comes at least
+2 x NUM_BANKS - 1 = 15 cycles later at full rate, and the refill needs three.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The loop runs from the grant register through the column register, the bank's
+pin and output registers, the column, centre and link registers, the bridge and
+the raster core, and back through the credit pin register and the counter to
+the grant register. Our part is 9 cycles. A raster core that answers from a
+register one cycle after the beat closes the loop in 10, and its buffer of 10
+beats gives one beat per cycle. With 9 beats the link runs at 9/10 of a beat a
+cycle, which the workload run would show as 900 beats per kcycle.
+
+Bank partition
+--------------
+
+The SRAM (``fakeram_256x128``) holds the header of slot ``s`` at word ``2s`` and
+its end beat at ``2s + 1``. Writes have absolute priority on its single port,
+and a bank sees at most two writes in any 2 x NUM_BANKS cycles, so reads get at
+least 14 of every 16 cycles.
+
+- The write pointer advances on every write. On a header, the scoreboard entry
+  of the slot gets both ports pending and the packet's epoch.
+- Each port (outer ``po_``, inner ``pi_``) has a staging of two words, indexed
+  by the word's low bit, a fetch pointer and a drive pointer. A port has room
+  while it has fetched fewer than two words beyond its drive pointer.
+- A port whose fetch pointer equals the write pointer has caught up, and the next
+  write bypasses into its staging in the cycle of the SRAM write, also in a
+  cycle in which one of its refill reads lands.
+- A port that is behind refills word by word and never past the last written
+  word. The arbiter drives the SRAM address combinationally in the cycle in which
+  it decides, and the word lands in the staging two edges later. One read fills
+  both stagings when both ports want the same word, and the arbiter alternates
+  otherwise.
+- A grant drives the port's oldest staged beat into its output register for one
+  cycle. All other cycles drive zero, so the top combines the banks with OR
+  trees.
+- Once both ports have driven an entry's end beat the entry is free, and a free
+  pulse returns to the ingress counter of that bank. A driven entry whose epoch
+  differs from the released epoch sets the sticky barrier-order error.
+
+The staging follows the cut-through rule of "Cut-Through FIFO: Start
+Thresholds, Underrun and Late Errors (FIFO Series, Part 14)", section
+"Micro-architecture: the start rule", with a threshold of one beat. The
+sequencer only grants accepted beats, so the reader never overtakes the writer.
+
+Barriers
+--------
+
+The matcher holds up to four outstanding barriers with the stream position of
+each end beat. Both sequencers may grant up to the end beat of the oldest
+outstanding barrier. A token counts only once that eye has been granted the
+barrier's end beat, and any other is dropped and flagged. A retired barrier
+advances the released epoch, which passes three registers to every bank's pin
+register, and the limit moves past the barrier only after that. With at most
+four outstanding barriers, the five epochs in flight are distinct modulo 8.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``clk_reg``
+     - ``clk_reg``, generated from ``clk`` divided by two
+     - 1.886 ns
+     - 10 ns
+
+``clk_reg`` is divided outside and enters on its own west-edge port, so that its
+phase at the boundary is the integrator's. The crossing is synchronous and
+timed: only ``clk`` to ``clk_reg`` paths exist, from the status and counters to
+the read data register. We allow 30 ps of skew between the two ports and apply
+it as early and late source latency on ``clk_reg``, on top of the
+specification's uncertainty.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification caps insertion at 595 ps from the clock port to every flop
+and SRAM clock pin, and 714 ps from ``clk_reg``. We plan 300 ps of trunk from the
+west edge along the spine to the banks' clock pins, 200 ps inside a bank and
+25 ps for the port's driving cell: 525 ps, or 551 ps with the 5% late derate,
+which leaves 44 ps of margin.
+
+Resets
+~~~~~~
+
+Each reset is synchronized by two plain registers on its own clock, since
+ASAP7's scan flops have no asynchronous reset. The core reset then passes a
+trunk register, a branch register for each unit and each bank, and one register
+inside each unit (the bank's pin register), so every core-domain register leaves
+reset on the fifth edge after ``rst_n`` rises. The minimum lengths are given in
+the interface note.
+
+Budgets
+-------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every bank port has a register at the pin, and the top has a register at each
+end of the spine, so each side's wire gets about half a cycle. We set the bank's
+input and output delays to 0.50 ns against ``clk`` at the mean clock arrival,
+which leaves the bank 0.41 ns for its pin buffer and the pin register's setup
+after the 28 ps uncertainty.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's 3% per rail is shared out as 1% inside a partition and 2%
+in the top grid, since the two drops add. Each SRAM counts 3 mW. The top's
+check takes each bank's own measured power as its load.
+
+Cell mix
+~~~~~~~~
+
+Synthesis maps to RVT and LVT, and SLVT comes only from timing repair, at most
+28% of the cells at each level. ``DFFHQx4`` is barred, since it has no scan twin.
+
+Size
+~~~~
+
+The requirements estimate 22,000 cells a bank and 14,000 for the top. The trial
+synthesis gives the figures recorded in the run table, and NUM_BANKS stays at 8
+because it comes nearest to the estimate of 190,000 cells. Nothing is added to
+reach a size.
+
+Late change
+-----------
+
+The late kill will arrive on ``ing_rsvd`` with the end beat. The top already
+carries the bit to ``wr_rsvd`` and from ``po_rsvd``/``pi_rsvd`` to
+``eyl_rsvd``/``eyr_rsvd``, so the ECO touches only ``vma_bank``. The bank will
+store the kill in a 128-bit array beside the SRAM and drive it with the end
+beat. Its floorplan leaves room for about 1,000 cells near the stagings, within
+the 53% starting utilization.

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints a pass and fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s)"
+    tail -n 30 "$LOGS/$name.log"
+  fi
+}
+
+# The verdict line must be PARTIAL or PASS; OPEN, FAIL and ERROR stop the landing.
+verdict() {
+  local log="$1"
+  shift
+  "$@" >"$log" 2>&1
+  local status=$?
+  tail -n 40 "$log"
+  [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PARTIAL|PASS)'
+}
+
+# SPECIFICATION LOCK
+step lock signoff lock
+
+# FUNCTION
+step function_vma_bank verdict "$LOGS/function_vma_bank.out" \
+  signoff run signoff/vma_bank.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_function_vma_bank
+step function_vma verdict "$LOGS/function_vma.out" \
+  signoff run signoff/vma.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_function_vma
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow_vma_bank make ci-flow THREADS="$THREADS"
+step floorplan_vma_bank make check-floorplan THREADS="$THREADS"
+
+# CONSTRAINTS BEFORE ROUTING
+step early_vma_bank verdict "$LOGS/early_vma_bank.out" \
+  signoff run signoff/vma_bank.toml --early build/vma_bank/gpl.odb -j "$THREADS" --out build/signoff/ci_early_vma_bank
+step early_vma verdict "$LOGS/early_vma.out" \
+  signoff run signoff/vma.toml --early build/vma/synth.v -j "$THREADS" --out build/signoff/ci_early_vma
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+  exit 1
+fi
