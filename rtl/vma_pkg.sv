@@ -30,6 +30,10 @@ package vma_pkg;
   // Registers from the matcher's released epoch to the bank's pin register.
   localparam int EPOCH_PATH_STAGES = 3;
 
+  // BANK
+  localparam int WORD_PTR_W = WORD_AW + 1;  // word pointers wrap at twice the SRAM depth
+  localparam int STAGE_SLOTS = 2;           // header slot and end beat slot per port
+
   // AXI REGISTER MAP
   localparam logic [11:0] REG_CONFIG      = 12'h000;
   localparam logic [11:0] REG_STATUS      = 12'h004;
@@ -42,5 +46,9 @@ package vma_pkg;
 
   localparam logic [1:0] AXI_OKAY   = 2'b00;
   localparam logic [1:0] AXI_SLVERR = 2'b10;
+
+  // TOP
+  localparam int NORTH_BANKS    = NUM_BANKS / 2;          // north row, outer port to the left eye
+  localparam int RETURN_COLUMNS = NUM_BANKS - NORTH_BANKS; // one column per south bank
 
 endpackage
