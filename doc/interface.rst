@@ -179,8 +179,9 @@ beat that could not move on, which happens in two cases:
 - four barriers are outstanding and the next beat is a header. Ingress therefore
   always accepts a barrier's end beat.
 
-A barrier is outstanding from the acceptance of its header until the cycle in
-which it retires.
+For this stall, a barrier counts from the acceptance of its header until it
+retires. The ``STATUS`` register counts it from the acceptance of its end beat,
+when the matcher takes it.
 
 Eye links
 ---------
@@ -190,7 +191,8 @@ The left eye's link is described; the right eye's is the same with ``eyr_``.
 In every cycle with ``eyl_valid`` high the block drives one beat on
 ``eyl_data``, with ``eyl_last`` high on end beats. Beats come in stream order,
 each exactly once, with no gaps in the stream, and ``eyl_data``, ``eyl_last`` and
-``eyl_rsvd`` are zero in cycles with ``eyl_valid`` low. The raster core can't
+``eyl_rsvd`` are zero in cycles with ``eyl_valid`` low and during a core reset.
+The raster core can't
 stall the link. It hands the block one credit for each beat of buffer space.
 
 - After a core reset the block holds zero credits and ``eyl_link_ready`` is low.
@@ -301,7 +303,9 @@ its address in the next cycle. ``axi_awready``, ``axi_wready`` and
 Counters are 32 bits and wrap. Status and counters live in the core domain and
 are read over the synchronous crossing, so no core event is missed. A read
 returns the value held in the core domain at the ``clk`` edge that coincides
-with the ``clk_reg`` edge that accepts the read address. Writes to read-only
+with the ``clk_reg`` edge that accepts the read address. A counter holds each
+event from the second ``clk`` edge after it at the ports (the accepted header,
+the beat on the link, the token that retires a barrier) onwards. Writes to read-only
 registers are ignored and answered ``OKAY``. Any address above ``0x01C`` is
 answered ``SLVERR``, and such reads return zero. The two low address bits are
 ignored.
@@ -458,5 +462,10 @@ synchronous and comes from the top's reset tree.
   is in the pin register. In every other cycle the port drives zero.
 - Once both ports have driven an entry's end beat, ``fr_valid`` is high for one
   cycle, one cycle after the later of the two.
-- ``ep_error`` rises one cycle after a driven beat whose entry's epoch differs
-  from ``ep_release`` and stays high until reset.
+- ``ep_error`` rises within two cycles after a driven beat whose entry's epoch
+  differs from ``ep_release``, as held in its pin register while the beat is
+  driven, and stays high until reset.
+- The bank's pin registers are held in reset by its registered ``rst_n``, so the
+  first write or grant must reach the pins at least one cycle after ``rst_n``
+  rises there. The top's reset tree gives every unit the same release edge,
+  which meets this.

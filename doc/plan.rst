@@ -159,7 +159,9 @@ each end beat. Both sequencers may grant up to the end beat of the oldest
 outstanding barrier. A token counts only once that eye has been granted the
 barrier's end beat, and any other is dropped and flagged. A retired barrier
 advances the released epoch, which passes three registers to every bank's pin
-register, and the limit moves past the barrier only after that. With at most
+register. The limit moves past the barrier on the edge on which the new epoch
+reaches the last of those pin registers, so the first grant behind the barrier
+reaches a bank three edges after its epoch did. With at most
 four outstanding barriers, the five epochs in flight are distinct modulo 8.
 
 Clocks
