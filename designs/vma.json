@@ -18,25 +18,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_reg", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vma_tb",
-    "files": ["model/vma_ref_pkg.sv", "tb/vma_tb.sv"],
+    "files": [
+      "model/vma_ref_pkg.sv",
+      "tb/vma_geometry.sv",
+      "tb/vma_raster.sv",
+      "tb/vma_scoreboard.sv",
+      "tb/vma_axi_master.sv",
+      "tb/vma_tests.sv",
+      "tb/vma_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=barrier",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_reset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vma_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "vma_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "vma_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/vma.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/vma.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

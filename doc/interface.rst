@@ -170,14 +170,18 @@ unchanged, until the beat is accepted. Beats alternate header and end beat,
 starting with a header after every core reset, and the geometry engine may pause
 for any number of cycles between any two beats, also inside a packet.
 
-``ing_ready`` comes from a register. It is low during a core reset and rises
-within 8 cycles after ``rst_n`` rises at the port. It falls when the skid buffer holds a
+``ing_ready`` comes from a register. It falls within 6 cycles after ``rst_n``
+falls at the port, so it is low when a core reset of the minimum length ends,
+and it rises within 8 cycles after ``rst_n`` rises. It falls when the skid buffer holds a
 beat that could not move on, which happens in two cases:
 
 - the next header's bank has no free entry, because both eyes have not yet taken
   the packet that held it 128 packets earlier;
 - four barriers are outstanding and the next beat is a header. Ingress therefore
   always accepts a barrier's end beat.
+
+In either case the skid buffer may still take up to two more beats, which wait
+there until the stall ends.
 
 For this stall, a barrier counts from the acceptance of its header until it
 retires. The ``STATUS`` register counts it from the acceptance of its end beat,
@@ -196,8 +200,9 @@ The raster core can't
 stall the link. It hands the block one credit for each beat of buffer space.
 
 - After a core reset the block holds zero credits and ``eyl_link_ready`` is low.
-  ``eyl_link_ready`` rises within 8 cycles after ``rst_n`` rises at the port and
-  stays high until the next core reset.
+  ``eyl_link_ready`` falls within 6 cycles after ``rst_n`` falls at the port,
+  rises within 8 cycles after ``rst_n`` rises and stays high until the next core
+  reset.
 - Pulses on ``eyl_credit`` and ``eyl_bar`` are ignored while ``eyl_link_ready``
   is low. The raster core starts handing over its buffer, one credit per cycle
   high on ``eyl_credit``, only after it has seen ``eyl_link_ready`` high. So the
@@ -256,7 +261,8 @@ data, and without ``PROT``. It takes one write and one read at a time. A write
 is taken when both its address and its data have been accepted, in either order
 or together, and its response follows in the next cycle. A read's data follows
 its address in the next cycle. ``axi_awready``, ``axi_wready`` and
-``axi_arready`` come from registers and are low during a register reset.
+``axi_arready`` come from registers. They fall within 4 cycles of ``clk_reg``
+after ``reg_rst_n`` falls and stay low until the register reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +309,16 @@ its address in the next cycle. ``axi_awready``, ``axi_wready`` and
 Counters are 32 bits and wrap. Status and counters live in the core domain and
 are read over the synchronous crossing, so no core event is missed. A read
 returns the value held in the core domain at the ``clk`` edge that coincides
-with the ``clk_reg`` edge that accepts the read address. A counter holds each
-event from the second ``clk`` edge after it at the ports (the accepted header,
-the beat on the link, the token that retires a barrier) onwards. Writes to read-only
-registers are ignored and answered ``OKAY``. Any address above ``0x01C`` is
-answered ``SLVERR``, and such reads return zero. The two low address bits are
-ignored.
+with the ``clk_reg`` edge that accepts the read address. An event's edge is the
+``clk`` edge at which it is seen at the ports: the edge that accepts a header,
+the edge that launches a beat on the link, or the edge that samples the token
+that retires a barrier. A read sampled at edge ``e`` counts every event at or
+before edge ``e - 2``, none after ``e``, and those at ``e - 1`` and ``e`` either
+way. Bits that the table does not name read as zero. The two low address bits
+are ignored. Writes to read-only registers are ignored and answered ``OKAY``.
+Byte addresses from ``0x020`` up are answered ``SLVERR``, and such reads return
+zero. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high whenever the
+slave can take a request, so they are high while it is idle.
 
 Clocks and resets
 -----------------
@@ -331,26 +341,31 @@ port.
      - minimum length
      - what it does
    * - ``rst_n`` alone
-     - 4 cycles of ``clk``
+     - 8 cycles of ``clk``
      - Clears ingress, banks, sequencers, matcher, counters and errors. Each link
        restarts at zero credits with ``eyl_link_ready`` low, and the geometry
        engine and both raster cores must be reset with the block. The register
        domain keeps running; reads during the reset return the core domain's
        reset values.
    * - ``reg_rst_n`` alone
-     - 4 cycles of ``clk_reg``
+     - 6 cycles of ``clk_reg``
      - Clears the AXI slave and ``SCRATCH``. Traffic runs on, and the counters
        keep counting. The AXI master must be reset with it.
    * - both
      - the longer of the two
      - Both of the above.
 
-The minimum lengths come from the two synchronizer registers, which must sample
-the reset low at least once, plus margin so that every register of the tree sees
-at least one cycle of reset; the register domain's length also covers a ``clk``
-phase of ``clk_reg``. A core reset held for four ``clk`` cycles always spans
-two ``clk_reg`` edges, so the register domain reads the cleared counters at least
-once. The first access after a reset ends is served: a beat offered in the cycle
+The reset trees are registered, so a reset reaches the logic some cycles after
+its port falls, and leaves it the same number of cycles after the port rises.
+The minimum lengths cover that delay: the core reset reaches every unit on the
+fifth edge and its ready outputs on the sixth, so after 8 cycles ``ing_ready``
+and both link readies are already low when ``rst_n`` rises. The geometry engine
+and the raster cores, reset with the block, therefore see the readies low when
+they leave reset and wait for them to rise. The register reset reaches the AXI
+ready registers on the fourth ``clk_reg`` edge, and 6 cycles leave margin for the
+synchronizer's first register to sample the reset late. A core reset of 8 cycles
+spans four ``clk_reg`` edges, so the register domain reads the cleared counters
+at least once. The first access after a reset ends is served: a beat offered in the cycle
 in which ``ing_ready`` first rises is accepted, and an AXI request offered in the
 first cycle in which the ready rises is taken.
 

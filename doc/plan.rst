@@ -164,6 +164,22 @@ reaches the last of those pin registers, so the first grant behind the barrier
 reaches a bank three edges after its epoch did. With at most
 four outstanding barriers, the five epochs in flight are distinct modulo 8.
 
+The protocol models gave three rules that the pipeline must keep:
+
+- The new epoch must reach a bank only after every grant issued before the
+  retirement has been checked there. A token counts at the earliest in the cycle
+  after the grant register loads the end beat's grant, the barrier retires two
+  edges later, and the epoch then passes its three registers. The bank compares
+  the granted beat's epoch with the pin register one edge before the new epoch
+  loads there, so the rule holds with no cycle to spare.
+- The matcher must hold a barrier before the notice of the next beat reaches a
+  sequencer. Ingress sends the barrier's end-beat position with that beat's own
+  notice, so both are registered on the same edge.
+- A bank's refill keeps up with the grant spacing only for NUM_BANKS of at
+  least 4. The pipeline model misses a grant at 3 banks of 3 entries, where a
+  port loses the bypass because a slot drained on the same edge does not count
+  as room. The specification's 6 to 8 banks are clear of it.
+
 Clocks
 ------
 

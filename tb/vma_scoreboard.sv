@@ -1,0 +1,122 @@
+module vma_scoreboard (
+  input  logic         clk,
+  input  logic         ing_valid,
+  input  logic         ing_ready,
+  input  logic [127:0] ing_data,
+  input  logic         eyl_valid,
+  input  logic         eyl_last,
+  input  logic [127:0] eyl_data,
+  input  logic         eyl_rsvd,
+  input  logic         eyl_link_ready,
+  input  logic         eyr_valid,
+  input  logic         eyr_last,
+  input  logic [127:0] eyr_data,
+  input  logic         eyr_rsvd,
+  input  logic         eyr_link_ready
+);
+
+  import vma_ref_pkg::*;
+
+  localparam int HISTORY = 64;
+  localparam int WINDOW_CYCLES = 4096;
+
+  // CONTROLS
+  bit ingress_enable;      // count accepted beats
+  bit link_enable;         // judge the eye links
+
+  // THROUGHPUT WINDOW
+  bit     window_armed;
+  longint window_start[EYES];
+  int     window_beats[EYES];
+  bit     window_open[EYES];
+
+  // COUNT HISTORY, for registers read in mid-traffic
+  int history_packets[HISTORY];
+  int history_received[EYES][HISTORY];
+
+  bit link_was_ready[EYES];
+
+  initial begin
+    ingress_enable = 0;
+    link_enable = 0;
+    window_armed = 0;
+    for (int eye = 0; eye < EYES; eye++) begin
+      window_open[eye] = 0;
+      window_beats[eye] = 0;
+      window_start[eye] = 0;
+      link_was_ready[eye] = 0;
+    end
+  end
+
+  function automatic void arm_window();
+    window_armed = 1;
+    for (int eye = 0; eye < EYES; eye++) begin
+      window_open[eye] = 0;
+      window_beats[eye] = 0;
+    end
+  endfunction
+
+  function automatic void link(int eye, logic valid, logic last, logic [127:0] data,
+                               logic rsvd, logic ready);
+    string name = eye_name(eye);
+    if (rsvd !== 1'b0)
+      error($sformatf("%s eye: reserved bit high", name));
+    if (valid) begin
+      eye_beat(eye, data, last);
+      if (window_armed && !window_open[eye]) begin
+        window_open[eye] = 1;
+        window_start[eye] = cycle;
+      end
+      if (window_open[eye] && cycle < window_start[eye] + WINDOW_CYCLES)
+        window_beats[eye]++;
+    end
+    else if (last !== 1'b0 || data !== '0) begin
+      error($sformatf("%s eye: last %0d data %h while valid is low", name, last, data));
+    end
+    if (link_was_ready[eye] && !ready)
+      error($sformatf("%s eye: link ready fell without a core reset", name));
+    link_was_ready[eye] = ready;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ingress_enable && ing_valid && ing_ready)
+      accept(ing_data);
+
+    if (link_enable) begin
+      link(LEFT, eyl_valid, eyl_last, eyl_data, eyl_rsvd, eyl_link_ready);
+      link(RIGHT, eyr_valid, eyr_last, eyr_data, eyr_rsvd, eyr_link_ready);
+    end
+    else begin
+      link_was_ready[LEFT] = 0;
+      link_was_ready[RIGHT] = 0;
+    end
+
+    history_packets[cycle % HISTORY] = packets;
+    for (int eye = 0; eye < EYES; eye++)
+      history_received[eye][cycle % HISTORY] = received[eye];
+  end
+
+  // Bounds of a counter read at the clk edge `edge_cycle`, which must lie less
+  // than HISTORY cycles back. A counter holds an event from the second edge
+  // after it at the ports. A header is accepted at an edge, whereas a beat on
+  // the link is launched one edge before the raster core samples it, so the
+  // beat counters are allowed either edge.
+  function automatic void counter_bounds(logic [11:0] address, longint edge_cycle,
+                                         output int low, output int high);
+    case ({address[11:2], 2'b00})
+      ADDR_PACKETS: begin
+        low = history_packets[(edge_cycle - 2) % HISTORY];
+        high = low;
+      end
+      ADDR_LEFT_BEATS: begin
+        low = history_received[LEFT][(edge_cycle - 2) % HISTORY];
+        high = history_received[LEFT][(edge_cycle - 1) % HISTORY];
+      end
+      default: begin
+        low = history_received[RIGHT][(edge_cycle - 2) % HISTORY];
+        high = history_received[RIGHT][(edge_cycle - 1) % HISTORY];
+      end
+    endcase
+  endfunction
+
+endmodule

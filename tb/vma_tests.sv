@@ -1,0 +1,815 @@
+module vma_tests;
+
+  import vma_ref_pkg::*;
+
+  localparam int MAX_ERRORS = 20;
+
+  string  test;
+  int     seed;
+  longint watchdog_cycles;
+  longint release_cycle;      // last clk edge before rst_n rose
+  bit     finished;
+
+  // RUN CONTROL
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    info($sformatf("test %s: %0d beats accepted, %0d left and %0d right delivered since the last core reset",
+                   test, accepted, received[LEFT], received[RIGHT]));
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  always @(posedge vma_tb.clk) begin
+    if (!finished && cycle >= watchdog_cycles) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+    if (!finished && errors >= MAX_ERRORS)
+      finish_run();
+  end
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge vma_tb.clk);
+  endtask
+
+  task automatic settle(int quiet_cycles = 40, int timeout = 6000, bit need_idle = 1);
+    longint signature, last = -1;
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge vma_tb.clk);
+      signature = accepted + 7 * received[LEFT] + 13 * received[RIGHT] + 17 * credits[LEFT]
+                + 19 * credits[RIGHT] + 23 * tokens[LEFT] + 29 * tokens[RIGHT]
+                + 31 * tokens_dropped[LEFT] + 37 * tokens_dropped[RIGHT];
+      if (signature == last && (vma_tb.u_geometry.idle() || !need_idle) && !vma_tb.eyl_valid && !vma_tb.eyr_valid)
+        quiet++;
+      else
+        quiet = 0;
+      last = signature;
+      if (++waited > timeout) begin
+        error($sformatf("traffic did not settle in %0d cycles (%0d accepted, %0d left, %0d right)",
+                        timeout, accepted, received[LEFT], received[RIGHT]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_geometry(int timeout = 8000);
+    int waited = 0;
+    while (!vma_tb.u_geometry.idle()) begin
+      @(posedge vma_tb.clk);
+      if (++waited > timeout) begin
+        error($sformatf("geometry engine still has %0d packets to offer after %0d cycles",
+                        vma_tb.u_geometry.packets_left, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // PROFILES
+  task automatic eye_profile(int eye, int buffer, int stall, int token_delay);
+    if (eye == LEFT) begin
+      vma_tb.u_raster_left.buffer_beats = buffer;
+      vma_tb.u_raster_left.stall_percent = stall;
+      vma_tb.u_raster_left.token_delay_max = token_delay;
+    end
+    else begin
+      vma_tb.u_raster_right.buffer_beats = buffer;
+      vma_tb.u_raster_right.stall_percent = stall;
+      vma_tb.u_raster_right.token_delay_max = token_delay;
+    end
+  endtask
+
+  task automatic traffic(int packets, int gap, int pause, int pause_max, int barrier);
+    vma_tb.u_geometry.gap_percent = gap;
+    vma_tb.u_geometry.pause_percent = pause;
+    vma_tb.u_geometry.pause_max = pause_max;
+    vma_tb.u_geometry.barrier_percent = barrier;
+    vma_tb.u_geometry.packets_left += packets;
+  endtask
+
+  task automatic hold_credits(int eye, bit hold);
+    if (eye == LEFT) vma_tb.u_raster_left.hold = hold;
+    else vma_tb.u_raster_right.hold = hold;
+  endtask
+
+  task automatic hold_tokens(int eye, bit hold);
+    if (eye == LEFT) vma_tb.u_raster_left.token_hold = hold;
+    else vma_tb.u_raster_right.token_hold = hold;
+  endtask
+
+  // CORE RESET
+  // The block, the geometry engine and both raster cores go down together at a
+  // random point of a clk cycle. raster_lead > 0 releases the raster cores that
+  // many cycles before the block, raster_lead < 0 that many cycles after it.
+  task automatic pulse_core_reset(int length, int raster_lead, bit early, bit read_in_reset);
+    int offset_ps;
+    @(posedge vma_tb.clk);
+    offset_ps = $urandom_range(vma_tb.low_ps + vma_tb.high_ps - 50, 50);
+    #(offset_ps * 1ps);
+    vma_tb.rst_n = 1'b0;
+    vma_tb.geometry_reset_n = 1'b0;
+    vma_tb.raster_reset_n = 1'b0;
+    vma_tb.u_scoreboard.ingress_enable = 0;
+    vma_tb.u_scoreboard.link_enable = 0;
+    core_reset();
+    vma_tb.u_raster_left.early_pulses = early;
+    vma_tb.u_raster_right.early_pulses = early;
+    info($sformatf("core reset for %0d cycles, raster cores released %0d cycles %s the block, %0s early credit pulses",
+                   length, raster_lead < 0 ? -raster_lead : raster_lead,
+                   string'(raster_lead < 0 ? "after" : "before"), string'(early ? "with" : "without")));
+
+    if (raster_lead > 0) begin
+      #((length - raster_lead) * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+      vma_tb.raster_reset_n = 1'b1;
+      #(raster_lead * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+    end
+    else begin
+      #(length * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+    end
+    release_core(raster_lead < 0 ? -raster_lead : 0, read_in_reset);
+    vma_tb.u_raster_left.early_pulses = 0;
+    vma_tb.u_raster_right.early_pulses = 0;
+  endtask
+
+  // Releases rst_n now and judges the ports while the reset tree drains.
+  task automatic release_core(int raster_delay, bit read_in_reset);
+    vma_tb.rst_n = 1'b1;
+    vma_tb.geometry_reset_n = 1'b1;
+    release_cycle = cycle;
+    vma_tb.u_scoreboard.ingress_enable = 1;
+    fork
+      begin
+        if (raster_delay > 0) begin
+          clocks(raster_delay);
+          #(vma_tb.low_ps * 1ps);
+        end
+        vma_tb.raster_reset_n = 1'b1;
+      end
+      if (read_in_reset) read_during_reset();
+      begin
+        string ready_edges = "";
+        string link_edges = "";
+        string quiet_edges = "";
+        for (int edge_index = 0; edge_index < 5; edge_index++) begin
+          @(posedge vma_tb.clk);
+          // Edges 2 to 4 lie inside the reset whichever way the tree asserts it
+          if (edge_index >= 2 && (vma_tb.eyl_valid || vma_tb.eyl_last || vma_tb.eyl_data != '0
+                                  || vma_tb.eyr_valid || vma_tb.eyr_last || vma_tb.eyr_data != '0))
+            quiet_edges = {quiet_edges, $sformatf(" %0d", edge_index)};
+          if (vma_tb.ing_ready)
+            ready_edges = {ready_edges, $sformatf(" %0d", edge_index)};
+          if (vma_tb.eyl_link_ready || vma_tb.eyr_link_ready)
+            link_edges = {link_edges, $sformatf(" %0d", edge_index)};
+        end
+        if (ready_edges != "")
+          error($sformatf("ing_ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
+                          ready_edges));
+        if (link_edges != "")
+          error($sformatf("link ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
+                          link_edges));
+        if (quiet_edges != "")
+          error($sformatf("eye link driven after rst_n rose, after edge%s, while the core is in reset", quiet_edges));
+        vma_tb.u_scoreboard.link_enable = 1;
+
+        // First cycle of ing_ready, which must take the beat on offer
+        for (int edge_index = 5; edge_index < 9 && !vma_tb.ing_ready; edge_index++)
+          @(posedge vma_tb.clk);
+        if (!vma_tb.ing_ready)
+          error("ing_ready still low 8 cycles after rst_n rose");
+        else if (vma_tb.u_geometry.packets_left > 0 && !vma_tb.ing_valid)
+          error("bench: no beat on offer in the first cycle of ing_ready after the reset");
+        while (cycle < release_cycle + 9) @(posedge vma_tb.clk);
+        if (!vma_tb.eyl_link_ready || !vma_tb.eyr_link_ready)
+          error("link ready still low 8 cycles after rst_n rose");
+      end
+    join
+  endtask
+
+  // A read whose address is taken while the core domain is still in reset
+  // must return the reset value. Edges 3 to 6 after rst_n rises hold the
+  // cleared value whether the reset tree asserts at once or through its stages.
+  task automatic read_during_reset();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    while (cycle < release_cycle + 2) @(posedge vma_tb.clk);
+    vma_tb.u_axi.read(ADDR_PACKETS, data, resp, aborted);
+    if (aborted) return;
+    if (vma_tb.u_axi.ar_core_cycle >= release_cycle + 3 && vma_tb.u_axi.ar_core_cycle <= release_cycle + 6) begin
+      if (data !== 32'h0)
+        error($sformatf("PACKETS read %0d edges after rst_n rose returned %0d, expected the reset value 0",
+                        vma_tb.u_axi.ar_core_cycle - release_cycle, data));
+    end
+    else begin
+      info($sformatf("PACKETS read taken %0d edges after rst_n rose, outside the reset window, not judged",
+                     vma_tb.u_axi.ar_core_cycle - release_cycle));
+    end
+  endtask
+
+  // REGISTER RESET
+  // Asserted phase_ps after a rising edge of clk_reg, for length clk_reg cycles.
+  task automatic pulse_register_reset(int length, int phase_ps);
+    @(posedge vma_tb.clk_reg);
+    #(phase_ps * 1ps);
+    assert_register_reset();
+    #(length * 2 * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+    release_register_reset();
+  endtask
+
+  task automatic assert_register_reset();
+    vma_tb.reg_rst_n = 1'b0;
+    vma_tb.axi_reset_n = 1'b0;
+    vma_tb.u_axi.monitor_enable = 0;
+    register_reset();
+  endtask
+
+  task automatic release_register_reset();
+    vma_tb.reg_rst_n = 1'b1;
+    vma_tb.axi_reset_n = 1'b1;
+    fork
+      begin
+        for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+          @(posedge vma_tb.clk_reg);
+          if (vma_tb.axi_awready || vma_tb.axi_wready || vma_tb.axi_arready)
+            error($sformatf("AXI ready high %0d clk_reg edges after reg_rst_n rose", edge_index - 1));
+        end
+        vma_tb.u_axi.monitor_enable = 1;
+      end
+    join_none
+  endtask
+
+  // The first request after a register reset must be taken in the first cycle of its ready.
+  task automatic check_first_read();
+    if (vma_tb.u_axi.ar_edge != vma_tb.u_axi.first_arready)
+      error($sformatf("first read after a register reset taken at clk_reg edge %0d, arready first high at %0d",
+                      vma_tb.u_axi.ar_edge, vma_tb.u_axi.first_arready));
+  endtask
+
+  task automatic check_first_write();
+    if (vma_tb.u_axi.aw_edge != vma_tb.u_axi.first_awready || vma_tb.u_axi.w_edge != vma_tb.u_axi.first_wready)
+      error($sformatf("first write after a register reset taken at clk_reg edges %0d and %0d, readies first high at %0d and %0d",
+                      vma_tb.u_axi.aw_edge, vma_tb.u_axi.w_edge, vma_tb.u_axi.first_awready, vma_tb.u_axi.first_wready));
+  endtask
+
+  // REGISTER ACCESS
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected_resp = RESP_OKAY);
+    logic [1:0] resp;
+    bit         aborted;
+    vma_tb.u_axi.read(address, data, resp, aborted);
+    if (aborted)
+      error($sformatf("read of %s cut short", register_name(address)));
+    else if (resp !== expected_resp)
+      error($sformatf("read of %s answered %b, expected %b", register_name(address), resp, expected_resp));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                int address_delay = 0, int data_delay = 0);
+    logic [1:0] resp;
+    bit         aborted;
+    vma_tb.u_axi.write(address, data, strobe, address_delay, data_delay, resp, aborted);
+    if (aborted) begin
+      error($sformatf("write to %s cut short", register_name(address)));
+      return;
+    end
+    if (resp !== (address_decoded(address) ? RESP_OKAY : RESP_SLVERR))
+      error($sformatf("write to %s answered %b", register_name(address), resp));
+    if ({address[11:2], 2'b00} == ADDR_SCRATCH)
+      scratch = merge(scratch, data, strobe);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    logic [31:0] mask = defined_bits(address);
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      error($sformatf("%s read %h, expected %h (defined bits %h)", register_name(address), data, expected, mask));
+  endtask
+
+  // Compares every register with the reference once traffic has settled.
+  task automatic check_registers();
+    for (int address = 0; address <= ADDR_SCRATCH; address += 4)
+      expect_register(12'(address), settled_value(12'(address)));
+  endtask
+
+  // A counter read in mid-traffic must lie between the counts around its edge.
+  task automatic check_counter_live(logic [11:0] address);
+    logic [31:0] data;
+    int low, high;
+    read_register(address, data);
+    vma_tb.u_scoreboard.counter_bounds(address, vma_tb.u_axi.ar_core_cycle, low, high);
+    if (int'(data) < low || int'(data) > high)
+      error($sformatf("%s read %0d in mid-traffic, expected %0d to %0d", register_name(address), data, low, high));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    eye_profile(LEFT, ROUND_TRIP_BLOCK + 1, 0, 0);
+    eye_profile(RIGHT, ROUND_TRIP_BLOCK + 1, 0, 0);
+    vma_tb.u_scoreboard.arm_window();
+    $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
+    traffic(2200, 0, 0, 1, 0);
+    wait_geometry();
+    settle();
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    for (int eye = 0; eye < EYES; eye++) begin
+      if (!vma_tb.u_scoreboard.window_open[eye] || cycle < vma_tb.u_scoreboard.window_start[eye] + 4096)
+        error($sformatf("%s eye: throughput window did not complete", eye_name(eye)));
+    end
+    // beats in the window x 1000 / 4096, to one decimal
+    $display("FIGURE left_beats_per_kcycle %0.1f", vma_tb.u_scoreboard.window_beats[LEFT] * 1000.0 / 4096.0);
+    $display("FIGURE right_beats_per_kcycle %0.1f", vma_tb.u_scoreboard.window_beats[RIGHT] * 1000.0 / 4096.0);
+    check_registers();
+  endtask
+
+  task automatic test_idle();
+    eye_profile(LEFT, 32, 0, 4);
+    eye_profile(RIGHT, 32, 0, 4);
+    latency_exact = 1;
+    for (int packet = 0; packet < 12; packet++) begin
+      vma_tb.u_geometry.script(string'(packet == 5 ? "1" : "0"));
+      wait_geometry();
+      settle(30);
+      clocks($urandom_range(20));
+    end
+    latency_exact = 0;
+    if (latency_count != 24)
+      error($sformatf("%0d headers measured on the links, expected 24", latency_count));
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    check_registers();
+  endtask
+
+  // Waits for ingress to stall with one eye held, and checks that every bank
+  // entry is then taken.
+  task automatic check_full(int eye);
+    int in_flight;
+    int low_cycles = 0;
+    for (int waited = 0; waited < 3000 && low_cycles < 200; waited++) begin
+      @(posedge vma_tb.clk);
+      low_cycles = vma_tb.ing_ready ? 0 : low_cycles + 1;
+    end
+    in_flight = packets - received[eye] / 2;
+    if (vma_tb.u_geometry.packets_left == 0)
+      error("bench: geometry engine ran out of packets before the banks filled");
+    else if (in_flight < NUM_BANKS * BANK_ENTRIES || in_flight > NUM_BANKS * BANK_ENTRIES + 1)
+      error($sformatf("ingress stalled with %0d packets in flight, expected %0d (one more may wait in the skid buffer)",
+                      in_flight, NUM_BANKS * BANK_ENTRIES));
+    else
+      info($sformatf("ingress full with %0d packets in flight", in_flight));
+  endtask
+
+  task automatic release_credit(int eye);
+    if (eye == LEFT) vma_tb.u_raster_left.hold_release = 1;
+    else vma_tb.u_raster_right.hold_release = 1;
+    clocks(30);
+  endtask
+
+  // Odd seeds hold back the left eye, even seeds the right eye. Either way the
+  // lagging eye is the outer port of one bank row and the inner port of the other.
+  task automatic test_random();
+    int lag = seed % 2 == 1 ? LEFT : RIGHT;
+    int lead = 1 - lag;
+
+    // Lagging eye at half rate, so that frees and writes meet at the banks,
+    // then stopped until every bank is full
+    info($sformatf("profile: %s eye slow, then stopped until the banks fill", eye_name(lag)));
+    eye_profile(lag, 64, 50, 10);
+    eye_profile(lead, $urandom_range(40, 10), 20, 10);
+    traffic(1750, 0, 10, 3, 0);
+    clocks(1500);
+    hold_credits(lag, 1);
+    check_full(lag);
+
+    // Lagging eye one beat at a time, so that every bank sees a packet taken by
+    // one eye and half taken by the other
+    info($sformatf("%s eye moved one beat at a time with the banks full", eye_name(lag)));
+    if (received[lag] % 2 == 1)
+      release_credit(lag);
+    for (int step = 0; step < 2 * NUM_BANKS; step++) begin
+      int before_header = packets;
+      int before_end;
+      release_credit(lag);
+      if (packets != before_header)
+        error($sformatf("ingress took a header after the %s eye had only the header of packet %0d",
+                        eye_name(lag), received[lag] / 2));
+      before_end = packets;
+      release_credit(lag);
+      if (packets != before_end + 1)
+        error($sformatf("ingress took %0d headers after the %s eye finished packet %0d, expected 1",
+                        packets - before_end, eye_name(lag), received[lag] / 2 - 1));
+    end
+
+    if (lag == LEFT) begin
+      // Lagging eye slow with the banks full
+      info("left eye slow with the banks full");
+      eye_profile(LEFT, 64, 60, 10);
+      hold_credits(LEFT, 0);
+      clocks(800);
+      hold_credits(LEFT, 1);
+      check_full(LEFT);
+      hold_credits(LEFT, 0);
+      eye_profile(LEFT, 64, 15, 10);
+      traffic(300, 10, 30, 6, 5);
+    end
+    else begin
+      info("random stalls on both eyes, pauses inside packets, barriers");
+      hold_credits(RIGHT, 0);
+      eye_profile(LEFT, MAX_CREDITS, 30, 25);
+      eye_profile(RIGHT, $urandom_range(20, 10), 40, 25);
+      vma_tb.u_geometry.packets_left = 0;
+      traffic(400, 20, 40, 20, 8);
+    end
+
+    // One eye held back at random, so that it lags the other by a few packets
+    while (!vma_tb.u_geometry.idle()) begin
+      int eye = $urandom_range(1);
+      clocks($urandom_range(120, 20));
+      hold_credits(eye, 1);
+      clocks($urandom_range(40, 8));
+      hold_credits(eye, 0);
+    end
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_barrier();
+    int end_fourth;
+    int stop;
+
+    eye_profile(LEFT, 20, 0, 0);
+    eye_profile(RIGHT, 20, 0, 0);
+
+    // Four outstanding, tokens held back
+    info("four barriers outstanding with every token held back");
+    hold_tokens(LEFT, 1);
+    hold_tokens(RIGHT, 1);
+    vma_tb.u_geometry.script({"00100100100", "100000000000000000000"});
+    settle(50, 2000, 0);
+    if (barriers != 4) begin
+      error($sformatf("%0d barrier headers accepted, expected 4", barriers));
+    end
+    else begin
+      end_fourth = barrier_end[3];
+      if (accepted < end_fourth + 1)
+        error($sformatf("the fourth barrier's end beat (beat %0d) was not accepted, %0d beats accepted",
+                        end_fourth, accepted));
+      if (accepted > end_fourth + 3)
+        error($sformatf("ingress took %0d beats past the fourth outstanding barrier, at most one packet may wait",
+                        accepted - end_fourth - 1));
+      info($sformatf("ingress stopped %0d beats past the fourth barrier's end beat", accepted - end_fourth - 1));
+      for (int eye = 0; eye < EYES; eye++)
+        if (received[eye] != barrier_end[0] + 1)
+          error($sformatf("%s eye stopped at beat %0d, expected the first barrier's end beat %0d",
+                          eye_name(eye), received[eye], barrier_end[0]));
+    end
+    if (vma_tb.ing_ready)
+      error("ing_ready high with four barriers outstanding and a header waiting");
+    check_registers();
+
+    // One token alone releases nothing
+    hold_tokens(LEFT, 0);
+    clocks(60);
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] != barrier_end[0] + 1)
+        error($sformatf("%s eye moved past the first barrier with only the left token",
+                        eye_name(eye)));
+    hold_tokens(RIGHT, 0);
+    settle();
+    check_registers();
+
+    // Spurious token with no barrier outstanding
+    info("left token with no barrier outstanding");
+    vma_tb.u_raster_left.manual_tokens = 1;
+    settle();
+    check_registers();
+    hold_tokens(LEFT, 1);
+    vma_tb.u_geometry.script("10000000000");
+    clocks(120);
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] != barrier_end[4] + 1)
+        error($sformatf("%s eye at beat %0d with the left token of barrier 4 held back, expected %0d",
+                        eye_name(eye), received[eye], barrier_end[4] + 1));
+    hold_tokens(LEFT, 0);
+    settle();
+
+    // Early token, before the right eye has the end beat
+    info("right token before the right eye has received the barrier's end beat");
+    hold_credits(RIGHT, 1);
+    vma_tb.u_geometry.script({"00000000000000000000", "1", "0000000000"});
+    clocks(80);
+    if (token_fate(RIGHT) != TOKEN_DROPPED)
+      error("bench: right eye not far enough behind for an early token");
+    vma_tb.u_raster_right.manual_tokens = 1;
+    clocks(10);
+    hold_credits(RIGHT, 0);
+    settle();
+    hold_tokens(RIGHT, 1);
+    vma_tb.u_geometry.script("10000000000");
+    clocks(120);
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] != barrier_end[6] + 1)
+        error($sformatf("%s eye at beat %0d with the right token of barrier 6 held back, expected %0d",
+                        eye_name(eye), received[eye], barrier_end[6] + 1));
+    hold_tokens(RIGHT, 0);
+    settle();
+    check_registers();
+
+    // Tokens around a retirement
+    info("left tokens in the cycles around a retirement");
+    hold_tokens(LEFT, 1);
+    hold_tokens(RIGHT, 1);
+    vma_tb.u_geometry.script({"1000000000", "1000000000000000"});
+    settle();
+    hold_tokens(LEFT, 0);
+    clocks(20);
+    vma_tb.u_raster_left.manual_tokens = 6;
+    hold_tokens(RIGHT, 0);
+    clocks(8);
+    hold_tokens(LEFT, 1);
+    clocks(100);
+    stop = barrier_end[8] + 1;
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] > stop)
+        error($sformatf("%s eye at beat %0d with the left token of barrier 8 held back, expected at most %0d",
+                        eye_name(eye), received[eye], stop));
+    hold_tokens(LEFT, 0);
+    settle();
+    check_registers();
+
+    // Token errors last until a core reset
+    pulse_core_reset(4, 1, 0, 0);
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_core_reset();
+    eye_profile(LEFT, 48, 20, 30);
+    eye_profile(RIGHT, 16, 20, 30);
+    write_register(ADDR_SCRATCH, 32'hC0DE_5EED);
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      int lead = iteration % 2 == 0 ? 1 : -3;
+      bit early = iteration < 2 || iteration == 3;
+      traffic(100000, 10, 30, 4, 10);
+      clocks($urandom_range(300, 100));
+      case (iteration)
+        0: begin
+          // Left raster core full, the block holding no left credit
+          hold_credits(LEFT, 1);
+          clocks(100);
+        end
+        1: begin
+          // Between a header and its end beat
+          while (!(accepted % 2 == 1 && vma_tb.u_geometry.pause >= 3)) @(posedge vma_tb.clk);
+        end
+        2: begin
+          // Barrier outstanding with its tokens on the way
+          while (outstanding() == 0) @(posedge vma_tb.clk);
+          clocks($urandom_range(12));
+        end
+        default: ;
+      endcase
+      pulse_core_reset(4, lead, early, 1);
+      hold_credits(LEFT, 0);
+
+      // Traffic after the reset, with every credit spent once
+      clocks($urandom_range(200, 100));
+      hold_credits(LEFT, 1);
+      hold_credits(RIGHT, 1);
+      clocks(60);
+      hold_credits(LEFT, 0);
+      hold_credits(RIGHT, 0);
+      clocks(50);
+      vma_tb.u_geometry.packets_left = 0;
+      settle();
+      check_registers();
+    end
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] packets_before;
+    logic [1:0]  resp;
+    bit          aborted;
+    int          phase_ps;
+    int          period_ps = vma_tb.low_ps + vma_tb.high_ps;
+
+    eye_profile(LEFT, 24, 20, 10);
+    eye_profile(RIGHT, 12, 20, 10);
+    traffic(100000, 10, 20, 4, 5);
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      clocks($urandom_range(200, 60));
+      write_register(ADDR_SCRATCH, $urandom | 32'h1);
+      expect_register(ADDR_SCRATCH, scratch);
+      read_register(ADDR_PACKETS, packets_before);
+
+      // A write in flight when the reset comes
+      phase_ps = iteration < 2 ? iteration * period_ps + $urandom_range(period_ps - 50, 50)
+                               : $urandom_range(2 * period_ps - 50, 50);
+      info($sformatf("register reset %0d ps after a rising edge of clk_reg", phase_ps));
+      fork
+        vma_tb.u_axi.write(ADDR_SCRATCH, 32'hFFFF_FFFF, 4'hF, 0, 6, resp, aborted);
+        pulse_register_reset(4, phase_ps);
+      join
+
+      // First access after the reset
+      if (iteration % 2 == 0) begin
+        read_register(ADDR_SCRATCH, data);
+        check_first_read();
+        if (data !== 32'h0)
+          error($sformatf("SCRATCH read %h after a register reset, expected 0", data));
+      end
+      else begin
+        write_register(ADDR_SCRATCH, 32'hA5C3_0F96, 4'b1011);
+        check_first_write();
+        expect_register(ADDR_SCRATCH, scratch);
+      end
+      read_register(ADDR_PACKETS, data);
+      if (data < packets_before || data > packets)
+        error($sformatf("PACKETS read %0d after a register reset, %0d before it, %0d accepted",
+                        data, packets_before, packets));
+    end
+    vma_tb.u_geometry.packets_left = 0;
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_both_reset();
+    logic [31:0] data;
+    int period_ps = vma_tb.low_ps + vma_tb.high_ps;
+
+    eye_profile(LEFT, 20, 20, 10);
+    eye_profile(RIGHT, 14, 20, 10);
+    traffic(100000, 10, 20, 4, 5);
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      int  phase = iteration % 2;            // clk cycle of the clk_reg period
+      bit  longer = iteration >= 2;          // both held for the longer length
+      int  offset_ps;
+      clocks($urandom_range(200, 60));
+      write_register(ADDR_SCRATCH, $urandom | 32'h1);
+
+      @(posedge vma_tb.clk_reg);
+      if (phase == 1) @(posedge vma_tb.clk);
+      offset_ps = $urandom_range(period_ps - 50, 50);
+      #(offset_ps * 1ps);
+      info($sformatf("both resets in clk cycle %0d of the clk_reg period, %s", phase,
+                     string'(longer ? "both for 4 clk_reg cycles" : "each at its own minimum")));
+      vma_tb.rst_n = 1'b0;
+      vma_tb.geometry_reset_n = 1'b0;
+      vma_tb.raster_reset_n = 1'b0;
+      vma_tb.u_scoreboard.ingress_enable = 0;
+      vma_tb.u_scoreboard.link_enable = 0;
+      core_reset();
+      assert_register_reset();
+      fork
+        begin
+          #((longer ? 8 : 4) * period_ps * 1ps);
+          release_core(0, 0);
+        end
+        begin
+          #(8 * period_ps * 1ps);
+          release_register_reset();
+          read_register(ADDR_SCRATCH, data);
+          check_first_read();
+          if (data !== 32'h0)
+            error($sformatf("SCRATCH read %h after both resets, expected 0", data));
+        end
+      join
+      read_register(ADDR_ERROR, data);
+      if (data[2:0] !== 3'h0)
+        error($sformatf("ERROR read %h after both resets, expected 0", data));
+    end
+    vma_tb.u_geometry.packets_left = 0;
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] written;
+    logic [11:0] address;
+    logic [3:0]  strobe;
+    logic [1:0]  read_resp, write_resp;
+    bit          aborted;
+
+    eye_profile(LEFT, 16, 10, 10);
+    eye_profile(RIGHT, 12, 10, 10);
+    vma_tb.u_axi.ready_delay_max = 3;
+    traffic(1200, 5, 10, 3, 4);
+
+    // Constants and counters in mid-traffic
+    expect_register(ADDR_CONFIG, config_value());
+    expect_register(ADDR_CONFIG | 12'h3, config_value());
+    for (int i = 0; i < 12; i++) begin
+      check_counter_live(i % 3 == 0 ? ADDR_PACKETS : i % 3 == 1 ? ADDR_LEFT_BEATS : ADDR_RIGHT_BEATS);
+      clocks($urandom_range(30));
+    end
+    check_counter_live(ADDR_PACKETS | 12'h1);
+
+    // SCRATCH by byte
+    write_register(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    expect_register(ADDR_SCRATCH, scratch);
+    for (int i = 0; i < 10; i++) begin
+      strobe = i < 4 ? 4'(1 << i) : 4'($urandom);
+      write_register(ADDR_SCRATCH | 12'(i % 4), $urandom, strobe);
+      expect_register(ADDR_SCRATCH, scratch);
+    end
+
+    // Address and data in either order
+    write_register(ADDR_SCRATCH, 32'h1234_5678, 4'hF, 0, 3);
+    expect_register(ADDR_SCRATCH, scratch);
+    write_register(ADDR_SCRATCH, 32'h9ABC_DEF0, 4'hF, 3, 0);
+    expect_register(ADDR_SCRATCH, scratch);
+    write_register(ADDR_SCRATCH, 32'h0F1E_2D3C, 4'b0110, 2, 1);
+    expect_register(ADDR_SCRATCH, scratch);
+
+    // Writes to read-only registers
+    write_register(ADDR_CONFIG, 32'hFFFF_FFFF);
+    write_register(ADDR_PACKETS, 32'h0);
+    write_register(ADDR_ERROR, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONFIG, config_value());
+
+    // Addresses above SCRATCH
+    for (int i = 0; i < 6; i++) begin
+      address = i == 0 ? 12'h020 : i == 1 ? 12'hFFC : i == 2 ? 12'h024 : 12'($urandom_range(12'hFFF, 12'h020));
+      read_register(address, data, RESP_SLVERR);
+      if (data !== 32'h0)
+        error($sformatf("read of %s returned %h, expected 0", register_name(address), data));
+      write_register(address, $urandom);
+      expect_register(ADDR_SCRATCH, scratch);
+    end
+
+    // Read and write of SCRATCH in one cycle
+    old = scratch;
+    written = $urandom;
+    fork
+      vma_tb.u_axi.read(ADDR_SCRATCH, data, read_resp, aborted);
+      write_register(ADDR_SCRATCH, written);
+    join
+    if (aborted || read_resp !== RESP_OKAY)
+      error("SCRATCH read in the cycle of a write failed");
+    if (vma_tb.u_axi.ar_edge != vma_tb.u_axi.write_edge)
+      info($sformatf("read taken %0d clk_reg cycles after the write", vma_tb.u_axi.ar_edge - vma_tb.u_axi.write_edge));
+    if (vma_tb.u_axi.ar_edge <= vma_tb.u_axi.write_edge && data !== old)
+      error($sformatf("SCRATCH read in the cycle of a write returned %h, expected the old value %h", data, old));
+    if (vma_tb.u_axi.ar_edge > vma_tb.u_axi.write_edge && data !== scratch)
+      error($sformatf("SCRATCH read after a write returned %h, expected %h", data, scratch));
+    expect_register(ADDR_SCRATCH, scratch);
+
+    // Settled, then with two barriers outstanding
+    wait_geometry();
+    settle();
+    check_registers();
+    hold_tokens(RIGHT, 1);
+    vma_tb.u_geometry.script("0100100");
+    settle();
+    check_registers();
+    hold_tokens(RIGHT, 0);
+    settle();
+    check_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    finished = 0;
+    release_cycle = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test)
+      "workload":   watchdog_cycles = 9000;
+      "random":     watchdog_cycles = 20000;
+      default:      watchdog_cycles = 12000;
+    endcase
+
+    // Power-on reset of both domains
+    #(10 * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+    vma_tb.u_raster_left.early_pulses = 0;
+    vma_tb.u_raster_right.early_pulses = 0;
+    release_register_reset();
+    release_core(0, 0);
+
+    case (test)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "random":     test_random();
+      "barrier":    test_barrier();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "both_reset": test_both_reset();
+      "registers":  test_registers();
+      default:      error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
