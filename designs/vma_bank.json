@@ -54,7 +54,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=token_timing",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -172,7 +172,7 @@ for any number of cycles between any two beats, also inside a packet.
 
 ``ing_ready`` comes from a register. It falls within 6 cycles after ``rst_n``
 falls at the port, so it is low when a core reset of the minimum length ends,
-and it rises within 8 cycles after ``rst_n`` rises. It falls when the skid buffer holds a
+and it rises between 5 and 8 cycles after ``rst_n`` rises. It falls when the skid buffer holds a
 beat that could not move on, which happens in two cases:
 
 - the next header's bank has no free entry, because both eyes have not yet taken
@@ -242,6 +242,10 @@ high on ``eyl_bar``, after it has received the barrier's end beat.
 - A token counts for the oldest outstanding barrier that does not yet hold that
   eye's token, and only if the block has already granted that eye the barrier's
   end beat. Any other token is dropped and sets that eye's token error.
+- A beat's grant is registered six edges before the edge that launches it on the
+  link, so on an idle block holding credits the grant of a beat accepted at edge
+  ``a`` is registered at edge ``a + 4``. A token sampled at the port on the grant
+  edge or later counts.
 - A barrier retires in the cycle after it holds both tokens. Each eye can be
   sent at most up to the end beat of the oldest outstanding barrier, and beats
   behind it only once the retirement has reached every bank.
@@ -352,8 +356,8 @@ port.
      - Clears the AXI slave and ``SCRATCH``. Traffic runs on, and the counters
        keep counting. The AXI master must be reset with it.
    * - both
-     - the longer of the two
-     - Both of the above.
+     - each its own
+     - Both of the above. The two may be released in either order.
 
 The reset trees are registered, so a reset reaches the logic some cycles after
 its port falls, and leaves it the same number of cycles after the port rises.

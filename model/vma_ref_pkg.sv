@@ -23,6 +23,9 @@ package vma_ref_pkg;
   localparam int          LATENCY_CYCLES   = 10;    // idle block, header accepted to beat on the link
   localparam int          ROUND_TRIP_BLOCK = 9;     // our part of the credit loop
   localparam int          MAX_CREDITS      = 255;
+  localparam int          CORE_RESET_CYCLES = 8;   // minimum rst_n low, clk cycles
+  localparam int          REG_RESET_CYCLES  = 6;   // minimum reg_rst_n low, clk_reg cycles
+  localparam int          GRANT_CYCLES      = 4;   // idle block, beat accepted to its grant
 
   // A token sent while the eye is at least this many beats short of the
   // barrier's end beat must be dropped, because that end beat cannot have been
@@ -256,16 +259,6 @@ package vma_ref_pkg;
   function automatic logic [31:0] status_value();
     return {13'h0, 3'(status_outstanding()), 8'(credits[RIGHT] - received[RIGHT]),
             8'(credits[LEFT] - received[LEFT])};
-  endfunction
-
-  // Defined fields of each register, so that unstated bits are not judged.
-  function automatic logic [31:0] defined_bits(logic [11:0] address);
-    case ({address[11:2], 2'b00})
-      ADDR_CONFIG: return 32'h0000_FFFF;
-      ADDR_STATUS: return 32'h0007_FFFF;
-      ADDR_ERROR:  return 32'h0000_0007;
-      default:     return 32'hFFFF_FFFF;
-    endcase
   endfunction
 
   // Every register as it must read once traffic has settled.

@@ -19,6 +19,7 @@ module vma_geometry (
   bit header_next;
   bit taken;
   int pause;
+  int packets_sent;        // headers offered since reset
 
   initial begin
     packets_left = 0;
@@ -55,16 +56,8 @@ module vma_geometry (
     return packets_left == 0 && header_next && !ing_valid;
   endfunction
 
-  // Nothing is offered until ing_ready has been seen low after a reset, since a
-  // ready left high from before the reset would take a beat that the reset then drops.
-  bit ready_seen_low;
-
-  always @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
-      ready_seen_low <= 1'b0;
-    else if (!ing_ready)
-      ready_seen_low <= 1'b1;
-  end
+  // The first header after a reset waits only for ing_ready
+  bit ready_seen;
 
   always @(posedge clk)
     taken <= reset_n && ing_valid && ing_ready;
@@ -77,8 +70,13 @@ module vma_geometry (
       ing_rsvd <= 1'b0;
       header_next = 1'b1;
       pause = 0;
+      packets_sent = 0;
+      ready_seen = 1'b0;
     end
     else begin
+      if (ing_ready)
+        ready_seen = 1'b1;
+
       if (ing_valid && taken) begin
         ing_valid <= 1'b0;
         ing_data <= '0;
@@ -88,10 +86,11 @@ module vma_geometry (
 
       if (!ing_valid || taken) begin
         if (header_next) begin
-          if (ready_seen_low && packets_left > 0 && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
+          if (ready_seen && packets_left > 0 && (packets_sent == 0 || !(gap_percent > 0 && $urandom_range(99) < gap_percent))) begin
             ing_valid <= 1'b1;
             ing_data <= header_beat();
             packets_left--;
+            packets_sent++;
             header_next = 1'b0;
           end
         end

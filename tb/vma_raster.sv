@@ -22,10 +22,13 @@ module vma_raster #(
   bit token_hold;          // hold back tokens
   int token_delay_max;     // cycles from a barrier's end beat to its token
   int manual_tokens;       // extra tokens asked for by the test
+  longint forced_cycle[$]; // edges at which the block samples tokens the test placed
+  token_fate_t forced_fate[$];
 
   // STATE
   bit     seen_ready;
   int     credits_due;
+  int     buffer_given;    // buffer handed over since link start
   bit     in_barrier;
   longint token_due[$];
   bit     credit_next;
@@ -50,12 +53,20 @@ module vma_raster #(
     return token_due.size() > 0 || manual_tokens > 0;
   endfunction
 
+  function automatic void force_token(longint sample_cycle, token_fate_t expected);
+    forced_cycle.push_back(sample_cycle);
+    forced_fate.push_back(expected);
+  endfunction
+
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       seen_ready = 0;
       credits_due = 0;
+      buffer_given = 0;
       in_barrier = 0;
       token_due.delete();
+      forced_cycle.delete();
+      forced_fate.delete();
       credit_next = 0;
       bar_next = 0;
       fate = TOKEN_UNKNOWN;
@@ -76,6 +87,11 @@ module vma_raster #(
       else if (!seen_ready) begin
         seen_ready = 1;
         credits_due = buffer_beats - credits[EYE];
+        buffer_given = buffer_beats;
+      end
+      else if (buffer_beats > buffer_given) begin
+        credits_due += buffer_beats - buffer_given;
+        buffer_given = buffer_beats;
       end
 
       // Incoming beat, consumed at once
@@ -103,7 +119,12 @@ module vma_raster #(
 
       // Next token, sent only once its fate is known
       bar_next = 0;
-      if (seen_ready && !token_hold) begin
+      if (seen_ready && forced_cycle.size() > 0 && forced_cycle[0] == cycle + 1) begin
+        bar_next = 1;
+        fate_next = forced_fate.pop_front();
+        void'(forced_cycle.pop_front());
+      end
+      else if (seen_ready && !token_hold) begin
         if (manual_tokens > 0) begin
           fate_next = token_fate(EYE);
           if (fate_next != TOKEN_UNKNOWN) begin

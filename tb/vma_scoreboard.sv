@@ -32,6 +32,7 @@ module vma_scoreboard (
 
   // COUNT HISTORY, for registers read in mid-traffic
   int history_packets[HISTORY];
+  int history_retired[HISTORY];
   int history_received[EYES][HISTORY];
 
   bit link_was_ready[EYES];
@@ -90,31 +91,38 @@ module vma_scoreboard (
       link_was_ready[LEFT] = 0;
       link_was_ready[RIGHT] = 0;
     end
+  end
 
+  // Taken at the falling edge, once every model has handled the rising one
+  always @(negedge clk) begin
     history_packets[cycle % HISTORY] = packets;
+    history_retired[cycle % HISTORY] = retired();
     for (int eye = 0; eye < EYES; eye++)
       history_received[eye][cycle % HISTORY] = received[eye];
   end
 
   // Bounds of a counter read at the clk edge `edge_cycle`, which must lie less
-  // than HISTORY cycles back. A counter holds an event from the second edge
-  // after it at the ports. A header is accepted at an edge, whereas a beat on
-  // the link is launched one edge before the raster core samples it, so the
-  // beat counters are allowed either edge.
+  // than HISTORY cycles back. Events at or before edge_cycle - 2 must be
+  // counted, events after edge_cycle must not. A beat is launched one edge
+  // before the raster core samples it, so the beat counts are taken one edge later.
   function automatic void counter_bounds(logic [11:0] address, longint edge_cycle,
                                          output int low, output int high);
     case ({address[11:2], 2'b00})
       ADDR_PACKETS: begin
         low = history_packets[(edge_cycle - 2) % HISTORY];
-        high = low;
+        high = history_packets[edge_cycle % HISTORY];
+      end
+      ADDR_RETIRED: begin
+        low = history_retired[(edge_cycle - 2) % HISTORY];
+        high = history_retired[edge_cycle % HISTORY];
       end
       ADDR_LEFT_BEATS: begin
-        low = history_received[LEFT][(edge_cycle - 2) % HISTORY];
-        high = history_received[LEFT][(edge_cycle - 1) % HISTORY];
+        low = history_received[LEFT][(edge_cycle - 1) % HISTORY];
+        high = history_received[LEFT][(edge_cycle + 1) % HISTORY];
       end
       default: begin
-        low = history_received[RIGHT][(edge_cycle - 2) % HISTORY];
-        high = history_received[RIGHT][(edge_cycle - 1) % HISTORY];
+        low = history_received[RIGHT][(edge_cycle - 1) % HISTORY];
+        high = history_received[RIGHT][(edge_cycle + 1) % HISTORY];
       end
     endcase
   endfunction

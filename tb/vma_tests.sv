@@ -139,12 +139,29 @@ module vma_tests;
     vma_tb.u_raster_right.early_pulses = 0;
   endtask
 
+  function automatic void check_core_readies_low();
+    if (vma_tb.ing_ready)
+      error("ing_ready high when a core reset of the minimum length ended");
+    if (vma_tb.eyl_link_ready || vma_tb.eyr_link_ready)
+      error($sformatf("link ready high (left %b, right %b) when a core reset of the minimum length ended",
+                      vma_tb.eyl_link_ready, vma_tb.eyr_link_ready));
+  endfunction
+
   // Releases rst_n now and judges the ports while the reset tree drains.
+  // The side processes are joined through flags rather than fork...join,
+  // because the line-coverage build of Verilator 5.046 can split a fork's
+  // setup from its join in the emitted C++, which then does not compile.
+  bit rasters_released;
+  bit reset_read_done;
+
   task automatic release_core(int raster_delay, bit read_in_reset);
+    check_core_readies_low();
     vma_tb.rst_n = 1'b1;
     vma_tb.geometry_reset_n = 1'b1;
     release_cycle = cycle;
     vma_tb.u_scoreboard.ingress_enable = 1;
+    rasters_released = 0;
+    reset_read_done = !read_in_reset;
     fork
       begin
         if (raster_delay > 0) begin
@@ -152,45 +169,53 @@ module vma_tests;
           #(vma_tb.low_ps * 1ps);
         end
         vma_tb.raster_reset_n = 1'b1;
+        rasters_released = 1;
       end
-      if (read_in_reset) read_during_reset();
-      begin
-        string ready_edges = "";
-        string link_edges = "";
-        string quiet_edges = "";
-        for (int edge_index = 0; edge_index < 5; edge_index++) begin
-          @(posedge vma_tb.clk);
-          // Edges 2 to 4 lie inside the reset whichever way the tree asserts it
-          if (edge_index >= 2 && (vma_tb.eyl_valid || vma_tb.eyl_last || vma_tb.eyl_data != '0
-                                  || vma_tb.eyr_valid || vma_tb.eyr_last || vma_tb.eyr_data != '0))
-            quiet_edges = {quiet_edges, $sformatf(" %0d", edge_index)};
-          if (vma_tb.ing_ready)
-            ready_edges = {ready_edges, $sformatf(" %0d", edge_index)};
-          if (vma_tb.eyl_link_ready || vma_tb.eyr_link_ready)
-            link_edges = {link_edges, $sformatf(" %0d", edge_index)};
+    join_none
+    if (read_in_reset)
+      fork
+        begin
+          read_during_reset();
+          reset_read_done = 1;
         end
-        if (ready_edges != "")
-          error($sformatf("ing_ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
-                          ready_edges));
-        if (link_edges != "")
-          error($sformatf("link ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
-                          link_edges));
-        if (quiet_edges != "")
-          error($sformatf("eye link driven after rst_n rose, after edge%s, while the core is in reset", quiet_edges));
-        vma_tb.u_scoreboard.link_enable = 1;
-
-        // First cycle of ing_ready, which must take the beat on offer
-        for (int edge_index = 5; edge_index < 9 && !vma_tb.ing_ready; edge_index++)
-          @(posedge vma_tb.clk);
-        if (!vma_tb.ing_ready)
-          error("ing_ready still low 8 cycles after rst_n rose");
-        else if (vma_tb.u_geometry.packets_left > 0 && !vma_tb.ing_valid)
-          error("bench: no beat on offer in the first cycle of ing_ready after the reset");
-        while (cycle < release_cycle + 9) @(posedge vma_tb.clk);
-        if (!vma_tb.eyl_link_ready || !vma_tb.eyr_link_ready)
-          error("link ready still low 8 cycles after rst_n rose");
+      join_none
+    begin
+      string ready_edges = "";
+      string link_edges = "";
+      string quiet_edges = "";
+      for (int edge_index = 0; edge_index < 5; edge_index++) begin
+        @(posedge vma_tb.clk);
+        // Edges 2 to 4 lie inside the reset whichever way the tree asserts it
+        if (edge_index >= 2 && (vma_tb.eyl_valid || vma_tb.eyl_last || vma_tb.eyl_data != '0
+                                || vma_tb.eyr_valid || vma_tb.eyr_last || vma_tb.eyr_data != '0))
+          quiet_edges = {quiet_edges, $sformatf(" %0d", edge_index)};
+        if (vma_tb.ing_ready)
+          ready_edges = {ready_edges, $sformatf(" %0d", edge_index)};
+        if (vma_tb.eyl_link_ready || vma_tb.eyr_link_ready)
+          link_edges = {link_edges, $sformatf(" %0d", edge_index)};
       end
-    join
+      if (ready_edges != "")
+        error($sformatf("ing_ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
+                        ready_edges));
+      if (link_edges != "")
+        error($sformatf("link ready high after rst_n rose, after edge%s of 5 in which the core is still in reset",
+                        link_edges));
+      if (quiet_edges != "")
+        error($sformatf("eye link driven after rst_n rose, after edge%s, while the core is in reset", quiet_edges));
+      vma_tb.u_scoreboard.link_enable = 1;
+
+      // First cycle of ing_ready, which must take the beat on offer
+      for (int edge_index = 5; edge_index < 9 && !vma_tb.ing_ready; edge_index++)
+        @(posedge vma_tb.clk);
+      if (!vma_tb.ing_ready)
+        error("ing_ready still low 8 cycles after rst_n rose");
+      else if (vma_tb.u_geometry.packets_left > 0 && !vma_tb.ing_valid)
+        error("bench: no beat on offer in the first cycle of ing_ready after the reset");
+      while (cycle < release_cycle + 9) @(posedge vma_tb.clk);
+      if (!vma_tb.eyl_link_ready || !vma_tb.eyr_link_ready)
+        error("link ready still low 8 cycles after rst_n rose");
+    end
+    wait (rasters_released && reset_read_done);
   endtask
 
   // A read whose address is taken while the core domain is still in reset
@@ -232,6 +257,9 @@ module vma_tests;
   endtask
 
   task automatic release_register_reset();
+    if (vma_tb.axi_awready || vma_tb.axi_wready || vma_tb.axi_arready)
+      error($sformatf("AXI ready high (aw %b, w %b, ar %b) when a register reset of the minimum length ended",
+                      vma_tb.axi_awready, vma_tb.axi_wready, vma_tb.axi_arready));
     vma_tb.reg_rst_n = 1'b1;
     vma_tb.axi_reset_n = 1'b1;
     fork
@@ -287,10 +315,9 @@ module vma_tests;
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected);
     logic [31:0] data;
-    logic [31:0] mask = defined_bits(address);
     read_register(address, data);
-    if ((data & mask) !== (expected & mask))
-      error($sformatf("%s read %h, expected %h (defined bits %h)", register_name(address), data, expected, mask));
+    if (data !== expected)
+      error($sformatf("%s read %h, expected %h", register_name(address), data, expected));
   endtask
 
   // Compares every register with the reference once traffic has settled.
@@ -371,24 +398,39 @@ module vma_tests;
     clocks(30);
   endtask
 
-  // Odd seeds hold back the left eye, even seeds the right eye. Either way the
-  // lagging eye is the outer port of one bank row and the inner port of the other.
-  task automatic test_random();
-    int lag = seed % 2 == 1 ? LEFT : RIGHT;
-    int lead = 1 - lag;
+  // Both eyes drain a backlog at full rate with the lead eye one beat ahead,
+  // so that it takes every end beat between the other eye's header and end beat.
+  task automatic one_beat_apart(int lead);
+    int lag = 1 - lead;
+    int apart = 0;
+    int start;
+    info($sformatf("both eyes at full rate from a backlog, %s eye one beat ahead", eye_name(lead)));
+    eye_profile(LEFT, ROUND_TRIP_BLOCK + 1, 0, 10);
+    eye_profile(RIGHT, ROUND_TRIP_BLOCK + 1, 0, 10);
+    hold_credits(LEFT, 1);
+    hold_credits(RIGHT, 1);
+    traffic(NUM_BANKS * BANK_ENTRIES + 4 * NUM_BANKS, 0, 0, 1, 0);
+    clocks(2 * NUM_BANKS * BANK_ENTRIES + 100);
+    if (received[lead] != received[lag])
+      error($sformatf("bench: eyes at beats %0d and %0d before the backlog drains", received[LEFT], received[RIGHT]));
+    start = received[lag];
+    @(negedge vma_tb.clk);
+    hold_credits(lead, 0);
+    @(negedge vma_tb.clk);
+    hold_credits(lag, 0);
+    while (received[lag] < start + 2 * NUM_BANKS * BANK_ENTRIES) begin
+      @(negedge vma_tb.clk);
+      if (received[lead] == received[lag] + 1) apart++;
+    end
+    if (apart < 2 * NUM_BANKS * BANK_ENTRIES - 64)
+      error($sformatf("bench: eyes one beat apart in only %0d cycles of the backlog", apart));
+    wait_geometry();
+    settle();
+  endtask
 
-    // Lagging eye at half rate, so that frees and writes meet at the banks,
-    // then stopped until every bank is full
-    info($sformatf("profile: %s eye slow, then stopped until the banks fill", eye_name(lag)));
-    eye_profile(lag, 64, 50, 10);
-    eye_profile(lead, $urandom_range(40, 10), 20, 10);
-    traffic(1750, 0, 10, 3, 0);
-    clocks(1500);
-    hold_credits(lag, 1);
-    check_full(lag);
-
-    // Lagging eye one beat at a time, so that every bank sees a packet taken by
-    // one eye and half taken by the other
+  // Lagging eye one beat at a time, so that every bank sees a packet taken by
+  // one eye and half taken by the other
+  task automatic step_full(int lag);
     info($sformatf("%s eye moved one beat at a time with the banks full", eye_name(lag)));
     if (received[lag] % 2 == 1)
       release_credit(lag);
@@ -405,20 +447,57 @@ module vma_tests;
         error($sformatf("ingress took %0d headers after the %s eye finished packet %0d, expected 1",
                         packets - before_end, eye_name(lag), received[lag] / 2 - 1));
     end
+  endtask
+
+  // Lagging eye slow through every entry while ingress keeps the banks full
+  task automatic sweep_full(int lag, int stall);
+    int start = received[lag];
+    int waited = 0;
+    info($sformatf("%s eye slow through every entry with the banks full", eye_name(lag)));
+    vma_tb.u_geometry.packets_left = NUM_BANKS * BANK_ENTRIES + 4 * NUM_BANKS;
+    eye_profile(lag, 64, stall, 10);
+    hold_credits(lag, 0);
+    while (received[lag] < start + 2 * NUM_BANKS * BANK_ENTRIES + 4) begin
+      @(posedge vma_tb.clk);
+      if (++waited > 12000) begin
+        error($sformatf("%s eye took %0d beats in %0d cycles of the sweep", eye_name(lag), received[lag] - start, waited));
+        break;
+      end
+    end
+    hold_credits(lag, 1);
+    check_full(lag);
+  endtask
+
+  // Odd seeds hold back the left eye, even seeds the right eye. Either way the
+  // lagging eye is the outer port of one bank row and the inner port of the other.
+  task automatic test_random();
+    int lag = seed % 2 == 1 ? LEFT : RIGHT;
+    int lead = 1 - lag;
+
+    one_beat_apart(lead);
+
+    // Lagging eye at half rate, so that frees and writes meet at the banks,
+    // then stopped until every bank is full
+    info($sformatf("profile: %s eye slow, then stopped until the banks fill", eye_name(lag)));
+    eye_profile(lag, 64, 50, 10);
+    eye_profile(lead, $urandom_range(40, 10), 20, 10);
+    traffic(1750, 0, 10, 3, 0);
+    clocks(1500);
+    hold_credits(lag, 1);
+    check_full(lag);
+    step_full(lag);
 
     if (lag == LEFT) begin
       // Lagging eye slow with the banks full
-      info("left eye slow with the banks full");
-      eye_profile(LEFT, 64, 60, 10);
-      hold_credits(LEFT, 0);
-      clocks(800);
-      hold_credits(LEFT, 1);
-      check_full(LEFT);
+      sweep_full(LEFT, 60);
+      step_full(LEFT);
       hold_credits(LEFT, 0);
       eye_profile(LEFT, 64, 15, 10);
       traffic(300, 10, 30, 6, 5);
     end
     else begin
+      sweep_full(RIGHT, 30);
+      step_full(RIGHT);
       info("random stalls on both eyes, pauses inside packets, barriers");
       hold_credits(RIGHT, 0);
       eye_profile(LEFT, MAX_CREDITS, 30, 25);
@@ -544,7 +623,128 @@ module vma_tests;
     check_registers();
 
     // Token errors last until a core reset
-    pulse_core_reset(4, 1, 0, 0);
+    pulse_core_reset(CORE_RESET_CYCLES, 1, 0, 0);
+    settle();
+    check_registers();
+  endtask
+
+  task automatic force_token(int eye, longint sample_cycle, token_fate_t expected);
+    if (eye == LEFT) vma_tb.u_raster_left.force_token(sample_cycle, expected);
+    else vma_tb.u_raster_right.force_token(sample_cycle, expected);
+  endtask
+
+  // Returns once the end beat of barrier `index` has been accepted.
+  task automatic wait_barrier_end(int index, int timeout = 400);
+    int waited = 0;
+    while (!(barriers > index && accepted > barrier_end[index])) begin
+      @(posedge vma_tb.clk);
+      if (++waited > timeout) begin
+        error($sformatf("bench: end beat of barrier %0d not accepted in %0d cycles", index, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_token_timing();
+    logic [31:0] data;
+    longint retire_token;
+    longint end_accepted;
+    int first;
+
+    eye_profile(LEFT, 24, 0, 0);
+    eye_profile(RIGHT, 24, 0, 0);
+    clocks(40);
+
+    // Tokens in the cycle of a retirement
+    info("left and right tokens sampled in the cycle in which barrier 0 retires");
+    hold_tokens(LEFT, 1);
+    hold_tokens(RIGHT, 1);
+    vma_tb.u_geometry.script({"0001", "000000000000", "1", "0000"});
+    settle();
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] != barrier_end[0] + 1)
+        error($sformatf("%s eye at beat %0d with barrier 0 outstanding, expected %0d",
+                        eye_name(eye), received[eye], barrier_end[0] + 1));
+    hold_tokens(LEFT, 0);
+    clocks(10);
+    if (tokens[LEFT] != 1)
+      error("bench: left token of barrier 0 not sent");
+    void'(vma_tb.u_raster_right.token_due.pop_front());
+    retire_token = cycle + 4;
+    force_token(RIGHT, retire_token, TOKEN_COUNTS);
+    force_token(RIGHT, retire_token + 1, TOKEN_DROPPED);
+    force_token(LEFT, retire_token + 1, TOKEN_DROPPED);
+    hold_tokens(RIGHT, 0);
+    clocks(8);
+    hold_tokens(LEFT, 1);
+    clocks(100);
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] != barrier_end[1] + 1)
+        error($sformatf("%s eye at beat %0d with the left token of barrier 1 held back, expected %0d",
+                        eye_name(eye), received[eye], barrier_end[1] + 1));
+    hold_tokens(LEFT, 0);
+    settle();
+    if (tokens_dropped[LEFT] != 1 || tokens_dropped[RIGHT] != 1)
+      error($sformatf("bench: %0d left and %0d right tokens dropped, expected 1 each",
+                      tokens_dropped[LEFT], tokens_dropped[RIGHT]));
+    check_registers();
+
+    // Spurious tokens in the first cycle in which they count
+    pulse_core_reset(CORE_RESET_CYCLES, 1, 0, 0);
+    settle();
+    check_registers();
+    for (int round = 0; round < 2; round++) begin
+      info($sformatf("both tokens of barrier %0d sampled %0d edges after its end beat was accepted",
+                     barriers, GRANT_CYCLES + 1));
+      first = barriers;
+      vma_tb.u_geometry.script(round == 0 ? "1000" : "000001000000");
+      wait_barrier_end(first);
+      end_accepted = stream[barrier_end[first] - stream_base].accept_cycle;
+      for (int eye = 0; eye < EYES; eye++)
+        force_token(eye, end_accepted + GRANT_CYCLES + 1, TOKEN_COUNTS);
+      while (cycle < end_accepted + GRANT_CYCLES + 1) @(posedge vma_tb.clk);
+      for (int eye = 0; eye < EYES; eye++)
+        if (received[eye] > barrier_end[first])
+          error($sformatf("bench: %s eye already has the end beat of barrier %0d", eye_name(eye), first));
+      settle();
+      read_register(ADDR_ERROR, data);
+      if (data[0] !== 1'b0)
+        error($sformatf("ERROR read %h, barrier-order error set by tokens that counted before the barrier's beats were driven", data));
+      if (data[2:1] !== 2'b11)
+        error($sformatf("ERROR read %h, the real tokens after counted spurious ones must set both token errors", data));
+      check_registers();
+    end
+  endtask
+
+  task automatic test_credits();
+    logic [31:0] data;
+    int start[EYES];
+
+    // Full buffers, nothing sent
+    info($sformatf("both raster cores hand over %0d credits", MAX_CREDITS));
+    eye_profile(LEFT, MAX_CREDITS, 0, 0);
+    eye_profile(RIGHT, MAX_CREDITS, 0, 0);
+    settle();
+    check_registers();
+
+    // Every held credit spent once, then no more
+    hold_credits(LEFT, 1);
+    hold_credits(RIGHT, 1);
+    clocks(20);
+    start = received;
+    traffic(200, 0, 0, 1, 0);
+    clocks(700);
+    for (int eye = 0; eye < EYES; eye++)
+      if (received[eye] - start[eye] != MAX_CREDITS)
+        error($sformatf("%s eye took %0d beats on %0d credits", eye_name(eye), received[eye] - start[eye], MAX_CREDITS));
+    check_registers();
+
+    // One eye refilled to the limit while the other drains
+    hold_credits(LEFT, 0);
+    settle();
+    check_registers();
+    hold_credits(RIGHT, 0);
+    traffic(300, 30, 20, 4, 5);
     settle();
     check_registers();
   endtask
@@ -575,7 +775,7 @@ module vma_tests;
         end
         default: ;
       endcase
-      pulse_core_reset(4, lead, early, 1);
+      pulse_core_reset(CORE_RESET_CYCLES, lead, early, 1);
       hold_credits(LEFT, 0);
 
       // Traffic after the reset, with every credit spent once
@@ -615,7 +815,7 @@ module vma_tests;
       info($sformatf("register reset %0d ps after a rising edge of clk_reg", phase_ps));
       fork
         vma_tb.u_axi.write(ADDR_SCRATCH, 32'hFFFF_FFFF, 4'hF, 0, 6, resp, aborted);
-        pulse_register_reset(4, phase_ps);
+        pulse_register_reset(REG_RESET_CYCLES, phase_ps);
       join
 
       // First access after the reset
@@ -649,7 +849,9 @@ module vma_tests;
     traffic(100000, 10, 20, 4, 5);
     for (int iteration = 0; iteration < 4; iteration++) begin
       int  phase = iteration % 2;            // clk cycle of the clk_reg period
-      bit  longer = iteration >= 2;          // both held for the longer length
+      int  both_cycles = 2 * REG_RESET_CYCLES;
+      int  core_cycles = iteration == 3 ? both_cycles + 4 : both_cycles;
+      int  reg_cycles = iteration == 2 ? both_cycles + 4 : both_cycles;
       int  offset_ps;
       clocks($urandom_range(200, 60));
       write_register(ADDR_SCRATCH, $urandom | 32'h1);
@@ -658,8 +860,8 @@ module vma_tests;
       if (phase == 1) @(posedge vma_tb.clk);
       offset_ps = $urandom_range(period_ps - 50, 50);
       #(offset_ps * 1ps);
-      info($sformatf("both resets in clk cycle %0d of the clk_reg period, %s", phase,
-                     string'(longer ? "both for 4 clk_reg cycles" : "each at its own minimum")));
+      info($sformatf("both resets in clk cycle %0d of the clk_reg period, rst_n for %0d and reg_rst_n for %0d clk cycles",
+                     phase, core_cycles, reg_cycles));
       vma_tb.rst_n = 1'b0;
       vma_tb.geometry_reset_n = 1'b0;
       vma_tb.raster_reset_n = 1'b0;
@@ -669,11 +871,11 @@ module vma_tests;
       assert_register_reset();
       fork
         begin
-          #((longer ? 8 : 4) * period_ps * 1ps);
+          #(core_cycles * period_ps * 1ps);
           release_core(0, 0);
         end
         begin
-          #(8 * period_ps * 1ps);
+          #(reg_cycles * period_ps * 1ps);
           release_register_reset();
           read_register(ADDR_SCRATCH, data);
           check_first_read();
@@ -682,7 +884,7 @@ module vma_tests;
         end
       join
       read_register(ADDR_ERROR, data);
-      if (data[2:0] !== 3'h0)
+      if (data !== 32'h0)
         error($sformatf("ERROR read %h after both resets, expected 0", data));
     end
     vma_tb.u_geometry.packets_left = 0;
@@ -712,6 +914,10 @@ module vma_tests;
       clocks($urandom_range(30));
     end
     check_counter_live(ADDR_PACKETS | 12'h1);
+    for (int i = 0; i < 4; i++) begin
+      check_counter_live(ADDR_RETIRED | 12'(i));
+      clocks($urandom_range(30));
+    end
 
     // SCRATCH by byte
     write_register(ADDR_SCRATCH, 32'hFFFF_FFFF);
@@ -729,6 +935,13 @@ module vma_tests;
     expect_register(ADDR_SCRATCH, scratch);
     write_register(ADDR_SCRATCH, 32'h0F1E_2D3C, 4'b0110, 2, 1);
     expect_register(ADDR_SCRATCH, scratch);
+    write_register(ADDR_SCRATCH | 12'h2, 32'h4B5A_6978, 4'hF, 0, 1);
+    expect_register(ADDR_SCRATCH | 12'h3, scratch);
+    write_register(ADDR_SCRATCH | 12'h1, 32'h8796_A5B4, 4'b1001, 1, 0);
+    expect_register(ADDR_SCRATCH | 12'h1, scratch);
+    write_register(12'h020, 32'hFFFF_FFFF, 4'hF, 2, 0);
+    write_register(12'h023, 32'hFFFF_FFFF, 4'hF, 0, 2);
+    expect_register(ADDR_SCRATCH | 12'h2, scratch);
 
     // Writes to read-only registers
     write_register(ADDR_CONFIG, 32'hFFFF_FFFF);
@@ -737,8 +950,9 @@ module vma_tests;
     expect_register(ADDR_CONFIG, config_value());
 
     // Addresses above SCRATCH
-    for (int i = 0; i < 6; i++) begin
-      address = i == 0 ? 12'h020 : i == 1 ? 12'hFFC : i == 2 ? 12'h024 : 12'($urandom_range(12'hFFF, 12'h020));
+    for (int i = 0; i < 7; i++) begin
+      address = i == 0 ? 12'h020 : i == 1 ? 12'hFFC : i == 2 ? 12'h024 : i == 3 ? 12'h023
+              : 12'($urandom_range(12'hFFF, 12'h020));
       read_register(address, data, RESP_SLVERR);
       if (data !== 32'h0)
         error($sformatf("read of %s returned %h, expected 0", register_name(address), data));
@@ -787,12 +1001,12 @@ module vma_tests;
     void'($urandom(seed));
     case (test)
       "workload":   watchdog_cycles = 9000;
-      "random":     watchdog_cycles = 20000;
+      "random":     watchdog_cycles = 40000;
       default:      watchdog_cycles = 12000;
     endcase
 
-    // Power-on reset of both domains
-    #(10 * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
+    // Power-on reset of both domains, for the longer minimum
+    #(2 * REG_RESET_CYCLES * (vma_tb.low_ps + vma_tb.high_ps) * 1ps);
     vma_tb.u_raster_left.early_pulses = 0;
     vma_tb.u_raster_right.early_pulses = 0;
     release_register_reset();
@@ -807,6 +1021,8 @@ module vma_tests;
       "reg_reset":  test_reg_reset();
       "both_reset": test_both_reset();
       "registers":  test_registers();
+      "token_timing": test_token_timing();
+      "credits":    test_credits();
       default:      error($sformatf("unknown test %s", test));
     endcase
     finish_run();
