@@ -119,8 +119,10 @@ named there has not been run yet.
        the two ports, so 40 ps of lag in the outside divider takes 40 ps of hold
        slack from every crossing path.
      - moderate
-     - The integration notes allow 30 ps between the ports, and the SDC applies
-       it as early and late source latency on ``clk_reg``.
+     - The integration notes allow 30 ps between the ports, and the SDC adds it
+       to the uncertainty of ``clk`` to ``clk_reg`` paths (58 ps setup, 38 ps
+       hold), since the sign-off tool refuses a source latency on a generated
+       clock.
      - sign-off timing of ``clk`` to ``clk_reg`` paths in both corners (open)
    * - S3
      - The top's drop check has no load for the eight banks, so it can meet 2%

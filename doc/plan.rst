@@ -202,9 +202,10 @@ Clocks
 ``clk_reg`` is divided outside and enters on its own west-edge port, so that its
 phase at the boundary is the integrator's. The crossing is synchronous and
 timed: only ``clk`` to ``clk_reg`` paths exist, from the status and counters to
-the read data register. We allow 30 ps of skew between the two ports and apply
-it as early and late source latency on ``clk_reg``, on top of the
-specification's uncertainty.
+the read data register. We allow 30 ps of skew between the two ports. The sign-off tool does not
+accept a source latency on a generated clock, so the SDC adds the 30 ps to the
+uncertainty between ``clk`` and ``clk_reg`` instead: 58 ps for setup and 38 ps
+for hold on those paths.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -232,10 +233,12 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Every bank port has a register at the pin, and the top has a register at each
-end of the spine, so each side's wire gets about half a cycle. We set the bank's
-input and output delays to 0.50 ns against ``clk`` at the mean clock arrival,
-which leaves the bank 0.41 ns for its pin buffer and the pin register's setup
-after the 28 ps uncertainty.
+end of the spine. The top's side of each bank port gets 600 ps of the 943 ps
+cycle for its register, the spine wire and the return trees, so the bank's
+input and output delays are 0.60 ns against ``clk`` at the mean clock arrival,
+with a 10 fF load for the wire up to the top's first buffer. That leaves the
+bank 315 ps after the uncertainty for its pin buffer and the wire to the pin
+register. In shift every port has 4.0 ns, as the scan ports do.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -24,6 +24,36 @@ lef = "build/vma_bank/views/vma_bank.lef"
 gds = "build/vma_bank/final.gds"
 lib = { slow = "build/vma_bank/views/vma_bank_slow.lib", fast = "build/vma_bank/views/vma_bank_fast.lib", typical = "build/vma_bank/views/vma_bank_typical.lib" }
 
+# PORT BUDGETS
+# The specification's budgets are in the included limits. These entries
+# cover the ports that it leaves out: scan ports in func and every port in
+# shift get 40% of the period, and clocks and resets the port driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3772]
+output_ns = [0.0, 0.3772]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]

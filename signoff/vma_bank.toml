@@ -20,14 +20,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 # PORT BUDGETS
 # Every bank port has a register at the pin, and the top has a register at
-# each end of the spine, so half a cycle is left to the top's wire.
+# each end of the spine, so the top's side takes 600 ps of the cycle.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
@@ -39,6 +39,14 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[inserted]]

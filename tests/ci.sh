@@ -48,9 +48,12 @@ step function_vma verdict "$LOGS/function_vma.out" \
 step flow_vma_bank make ci-flow THREADS="$THREADS"
 step floorplan_vma_bank make check-floorplan THREADS="$THREADS"
 
+# TOP NETLIST
+step synth_vma make top-synth THREADS="$THREADS"
+
 # CONSTRAINTS BEFORE ROUTING
 step early_vma_bank verdict "$LOGS/early_vma_bank.out" \
-  signoff run signoff/vma_bank.toml --early build/vma_bank/gpl.odb -j "$THREADS" --out build/signoff/ci_early_vma_bank
+  signoff run signoff/vma_bank.toml --early build/vma_bank/3_1_global_place.odb -j "$THREADS" --out build/signoff/ci_early_vma_bank
 step early_vma verdict "$LOGS/early_vma.out" \
   signoff run signoff/vma.toml --early build/vma/synth.v -j "$THREADS" --out build/signoff/ci_early_vma
 

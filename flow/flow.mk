@@ -1,0 +1,189 @@
+# SETTINGS
+FLOW_THREADS ?= 8
+OPENROAD_RUN := openroad -no_init -exit -threads $(FLOW_THREADS)
+YOSYS_RUN := yosys -q
+FLOW_TOOLS = $(shell yosys -V 2>&1; openroad -version 2>&1; echo $(FLOW_HOME))
+
+BANK := build/vma_bank
+TOP := build/vma
+FLOW_SCRIPTS := flow/scripts
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+KIT := $(FLOW_SCRIPTS)/asap7.tcl
+OPEN := $(FLOW_SCRIPTS)/open.tcl $(KIT)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract
+.PHONY: top-synth top-floorplan top-place
+.PHONY: ci-flow check-floorplan check-floorplan-top flow-force
+flow-force:
+
+# Writes the stamp $@ from the hashes of the files in $(1) and the words in
+# $(2), and leaves its date alone when they are unchanged. Stages depend on
+# stamps, so a fresh checkout with new file dates rebuilds nothing that the
+# build cache already holds, and any change of content redoes the stage.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Runs one OpenROAD stage: level $(1), script $(2), log name $(3).
+define flow_openroad
+	@mkdir -p $(dir $@)logs
+	LEVEL=$(1) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/$(2) > $(dir $@)logs/$(3).log 2>&1 || \
+	  { tail -30 $(dir $@)logs/$(3).log; exit 1; }
+endef
+
+# BANK
+BANK_SETTINGS := $(FLOW_SCRIPTS)/vma_bank_settings.tcl $(KIT)
+BANK_SDC := flow/sdc/vma_bank.sdc
+
+$(BANK)/stamps/synth: flow-force
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl $(BANK_SETTINGS),$(FLOW_TOOLS))
+$(BANK)/synth.v: $(BANK)/stamps/synth
+	@mkdir -p $(BANK)/logs
+	LEVEL=vma_bank $(YOSYS_RUN) -l $(BANK)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null || \
+	  { tail -30 $(BANK)/logs/1_synth.log; exit 1; }
+
+$(BANK)/stamps/scan: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/scan.tcl $(BANK_SETTINGS),$(FLOW_TOOLS))
+$(BANK)/2_1_scan.odb: $(BANK)/synth.v $(BANK)/stamps/scan
+	$(call flow_openroad,vma_bank,scan.tcl,2_1_scan)
+
+$(BANK)/stamps/floorplan: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/floorplan_bank.tcl $(BANK_SETTINGS),$(FLOW_TOOLS))
+$(BANK)/2_2_floorplan.odb: $(BANK)/2_1_scan.odb $(BANK)/stamps/floorplan
+	$(call flow_openroad,vma_bank,floorplan_bank.tcl,2_2_floorplan)
+
+$(BANK)/stamps/pdn: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/pdn_bank.tcl $(BANK_SETTINGS),$(FLOW_TOOLS))
+$(BANK)/2_3_pdn.odb: $(BANK)/2_2_floorplan.odb $(BANK)/stamps/pdn
+	$(call flow_openroad,vma_bank,pdn_bank.tcl,2_3_pdn)
+
+$(BANK)/stamps/global_place: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/global_place.tcl $(OPEN) $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+$(BANK)/3_1_global_place.odb: $(BANK)/2_3_pdn.odb $(BANK)/stamps/global_place
+	$(call flow_openroad,vma_bank,global_place.tcl,3_1_global_place)
+
+$(BANK)/stamps/repair_design: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/repair_design.tcl $(OPEN) $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+$(BANK)/3_2_repair_design.odb: $(BANK)/3_1_global_place.odb $(BANK)/stamps/repair_design
+	$(call flow_openroad,vma_bank,repair_design.tcl,3_2_repair_design)
+
+$(BANK)/stamps/repair_timing: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/repair_timing.tcl $(OPEN) $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+$(BANK)/3_3_repair_timing.odb: $(BANK)/3_2_repair_design.odb $(BANK)/stamps/repair_timing
+	$(call flow_openroad,vma_bank,repair_timing.tcl,3_3_repair_timing)
+
+$(BANK)/stamps/detail_place: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/detail_place.tcl $(OPEN) $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+$(BANK)/3_4_placed.odb: $(BANK)/3_3_repair_timing.odb $(BANK)/stamps/detail_place
+	$(call flow_openroad,vma_bank,detail_place.tcl,3_4_placed)
+
+bank-synth: $(BANK)/synth.v
+bank-floorplan: $(BANK)/2_3_pdn.odb
+bank-place: $(BANK)/3_4_placed.odb
+
+# CI
+# The bank through global placement, then its constraints, macros and supply
+# pins in every mode. Unconstrained endpoints, constraints that match nothing,
+# an illegal macro or an unconnected supply pin fail the target.
+CI_MODES := flow func shift
+ci-flow: $(BANK)/3_1_global_place.odb
+	@mkdir -p $(BANK)/logs
+	@for mode in $(CI_MODES); do \
+	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	  LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/ci_check.tcl > $(BANK)/logs/ci_$$mode.log 2>&1; \
+	  status=$$?; grep '^ci:' $(BANK)/logs/ci_$$mode.log | head -40; \
+	  if [ $$status -ne 0 ]; then echo "ci-flow: $$mode mode failed (exit $$status)"; exit 1; fi; \
+	  grep -q "^ci: $$mode mode, .* 0 failures" $(BANK)/logs/ci_$$mode.log || \
+	    { echo "ci-flow: $$mode mode gave no summary"; exit 1; }; \
+	done
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(BANK)/3_4_placed.odb
+	@LEVEL=vma_bank $(OPENROAD_RUN) flow/check_floorplan.tcl > $(BANK)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^floorplan:' $(BANK)/logs/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then echo "check-floorplan: failed (exit $$status)"; exit 1; fi; \
+	  grep -q '^floorplan: vma_bank, 0 failures' $(BANK)/logs/check_floorplan.log || \
+	    { echo "check-floorplan: no summary"; exit 1; }
+
+# BANK VIEWS
+# The abstract and one timing view per corner, each written in a session of
+# its own.
+$(BANK)/stamps/abstract: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/abstract.tcl $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+BANK_VIEWS := $(addprefix $(BANK)/views/,vma_bank.lef vma_bank_slow.lib vma_bank_typical.lib vma_bank_fast.lib)
+$(BANK_VIEWS) &: $(BANK)/3_4_placed.odb $(BANK)/stamps/abstract
+	@mkdir -p $(BANK)/logs
+	@for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl \
+	    > $(BANK)/logs/4_abstract_$$corner.log 2>&1 || { tail -30 $(BANK)/logs/4_abstract_$$corner.log; exit 1; }; \
+	done
+bank-abstract: $(BANK_VIEWS)
+
+# TOP
+TOP_SETTINGS := $(FLOW_SCRIPTS)/vma_settings.tcl $(KIT)
+TOP_SDC := flow/sdc/vma.sdc
+
+$(TOP)/stamps/synth: flow-force
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl $(TOP_SETTINGS),$(FLOW_TOOLS))
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/logs
+	LEVEL=vma $(YOSYS_RUN) -l $(TOP)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null || \
+	  { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
+
+$(TOP)/stamps/scan: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/scan.tcl $(TOP_SETTINGS),$(FLOW_TOOLS))
+$(TOP)/2_1_scan.odb: $(TOP)/synth.v $(BANK_VIEWS) $(TOP)/stamps/scan
+	$(call flow_openroad,vma,scan.tcl,2_1_scan)
+
+$(TOP)/stamps/floorplan: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/floorplan_top.tcl $(TOP_SETTINGS),$(FLOW_TOOLS))
+$(TOP)/2_2_floorplan.odb: $(TOP)/2_1_scan.odb $(TOP)/stamps/floorplan
+	$(call flow_openroad,vma,floorplan_top.tcl,2_2_floorplan)
+
+$(TOP)/stamps/pdn: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/pdn_top.tcl $(TOP_SETTINGS),$(FLOW_TOOLS))
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_floorplan.odb $(TOP)/stamps/pdn
+	$(call flow_openroad,vma,pdn_top.tcl,2_3_pdn)
+
+$(TOP)/stamps/global_place: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/global_place.tcl $(OPEN) $(TOP_SETTINGS) $(TOP_SDC),$(FLOW_TOOLS))
+$(TOP)/3_1_global_place.odb: $(TOP)/2_3_pdn.odb $(TOP)/stamps/global_place
+	$(call flow_openroad,vma,global_place.tcl,3_1_global_place)
+
+$(TOP)/stamps/repair_design: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/repair_design.tcl $(OPEN) $(TOP_SETTINGS) $(TOP_SDC),$(FLOW_TOOLS))
+$(TOP)/3_2_repair_design.odb: $(TOP)/3_1_global_place.odb $(TOP)/stamps/repair_design
+	$(call flow_openroad,vma,repair_design.tcl,3_2_repair_design)
+
+$(TOP)/stamps/repair_timing: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/repair_timing.tcl $(OPEN) $(TOP_SETTINGS) $(TOP_SDC),$(FLOW_TOOLS))
+$(TOP)/3_3_repair_timing.odb: $(TOP)/3_2_repair_design.odb $(TOP)/stamps/repair_timing
+	$(call flow_openroad,vma,repair_timing.tcl,3_3_repair_timing)
+
+$(TOP)/stamps/detail_place: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/detail_place.tcl $(OPEN) $(TOP_SETTINGS) $(TOP_SDC),$(FLOW_TOOLS))
+$(TOP)/3_4_placed.odb: $(TOP)/3_3_repair_timing.odb $(TOP)/stamps/detail_place
+	$(call flow_openroad,vma,detail_place.tcl,3_4_placed)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_3_pdn.odb
+top-place: $(TOP)/3_4_placed.odb
+
+check-floorplan-top: $(TOP)/3_4_placed.odb
+	@LEVEL=vma $(OPENROAD_RUN) flow/check_floorplan.tcl > $(TOP)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^floorplan:' $(TOP)/logs/check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then echo "check-floorplan-top: failed (exit $$status)"; exit 1; fi; \
+	  grep -q '^floorplan: vma, 0 failures' $(TOP)/logs/check_floorplan.log || \
+	    { echo "check-floorplan-top: no summary"; exit 1; }
+
+# PICTURES
+# Small layout pictures of the placed levels, as kept in runs/.
+.PHONY: bank-picture top-picture
+bank-picture: $(BANK)/3_4_placed.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(abspath $(BANK)/reports/bank_placed.png) PICTURE_WIDTH=300 \
+	  LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/picture.tcl > $(BANK)/logs/picture.log 2>&1
+top-picture: $(TOP)/3_4_placed.odb
+	PICTURE_ODB=$< PICTURE_PNG=$(abspath $(TOP)/reports/top_placed.png) PICTURE_WIDTH=720 \
+	  LEVEL=vma $(OPENROAD_RUN) $(FLOW_SCRIPTS)/picture.tcl > $(TOP)/logs/picture.log 2>&1

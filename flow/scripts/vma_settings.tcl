@@ -1,0 +1,76 @@
+source [file dirname [info script]]/asap7.tcl
+
+set design vma
+set build_dir build/vma
+set bank_dir build/vma_bank
+
+# SYNTHESIS
+# The banks are hardened once and placed eight times, so synthesis keeps
+# vma_bank as a black box and names the copies after their place.
+set synth_vts {LVT RVT}
+set clock_period_ps 943
+set rtl_files {
+  rtl/vma_pkg.sv
+  rtl/vma_icg.sv
+  rtl/vma_sram.sv
+  rtl/vma_bank_pins.sv
+  rtl/vma_bank_scoreboard.sv
+  rtl/vma_bank_arbiter.sv
+  rtl/vma_bank_staging.sv
+  rtl/vma_bank.sv
+  rtl/vma_rst_sync.sv
+  rtl/vma_ingress.sv
+  rtl/vma_egress.sv
+  rtl/vma_matcher.sv
+  rtl/vma_regs.sv
+  rtl/vma.sv
+}
+set synth_macro_libs [list $lib_dir/fakeram_256x128.lib]
+set black_boxes {vma_bank}
+set instance_renames {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend instance_renames "g_bank\[$bank\].u_bank" u_bank$bank
+}
+set macro_libs(ss) [list $bank_dir/views/vma_bank_slow.lib]
+set macro_libs(tt) [list $bank_dir/views/vma_bank_typical.lib]
+set macro_libs(ff) [list $bank_dir/views/vma_bank_fast.lib]
+set macro_lefs [list $bank_dir/views/vma_bank.lef]
+
+# LAYOUT LIBRARIES
+set layout_vts {LVT RVT SLVT}
+set corners {ss ff}
+
+# FLOORPLAN
+# Two rows of four banks with the spine between them, the west column for
+# ingress, matcher, registers and resets, and a strip on the north and south
+# edges for each eye's sequencer and return tree. Heights are multiples of the
+# row height, and the bank pitch is a multiple of the M5 track pitch, so every
+# copy's pins land on the top's tracks.
+set die_margin 2.16
+set west_column 19.92
+set strip_height 8.64         ;# 32 rows
+set spine_height 11.88        ;# 44 rows
+set bank_channel 11.976       ;# bank pitch 68.352, a multiple of 0.048
+set bank_halo 0.54
+set north_banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set south_banks {u_bank4 u_bank5 u_bank6 u_bank7}
+set pin_layer_h M4
+set pin_layer_v M5
+
+# TAPS
+set tap_distance 25
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin_ps 0
+
+# SCAN
+set scan_chains_stitched 0
+
+# OVERRIDES FOR TRIAL RUNS
+if {[info exists ::env(RTL_FILES)]} { set rtl_files $::env(RTL_FILES) }
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }

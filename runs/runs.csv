@@ -1,0 +1,15 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+study MX 84.24,vma_bank,global placement,133.2,0,-9.2,not run,not run,1117.5,chosen outline and orientation
+study R0 84.24,vma_bank,global placement,123.1,0,-9.2,not run,not run,1116.2,
+study MY 84.24,vma_bank,global placement,124.0,0,-9.0,not run,not run,1116.0,write pins on the far side
+study R180 84.24,vma_bank,global placement,118.9,0,-9.2,not run,not run,1118.1,write pins on the far side
+study MX 97.20,vma_bank,global placement,138.8,0,-9.4,not run,not run,1124.0,die 1.10:1
+study MX 110.16,vma_bank,floorplan,,,,not run,not run,,inner-edge pins do not fit (PPL-0111)
+bank,vma_bank,global placement,133.2,0,-9.2,not run,not run,1117.5,
+bank,vma_bank,design repair,108.8,0,-6.1,not run,not run,1146.8,
+bank,vma_bank,setup repair,108.8,0,-6.1,not run,not run,1146.8,no setup violation
+bank,vma_bank,detailed placement,109.6,0,-6.5,0,not run,1146.8,ideal clocks
+top,vma,global placement,30.9,0,-8.1,not run,not run,1785.0,
+top,vma,design repair,30.9,0,1.0,not run,not run,1822.3,
+top,vma,setup repair,30.9,0,1.0,not run,not run,1822.3,no setup violation
+top,vma,detailed placement,30.9,0,1.9,0,not run,1822.3,ideal clocks; bank views from before the bank's clock tree
