@@ -17,11 +17,44 @@ strips, and ingress, matcher and registers in the west column.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures from runs of commit `b5e4992` unless a row says otherwise. The SRAM has
+a typical timing view only, so every timing figure that rests on it is an
+estimate.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| latency, idle block | at most 12 cycles | 10 cycles | testbench `idle` (`signoff run --only bench`) |
+| left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
+| right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
+| placed setup slack at SS, `vma_bank` | no worse than -47 ps (5% of 943 ps) | +109.6 ps, ideal clocks | `make bank-place`, [runs/bank_placement.rst](runs/bank_placement.rst) |
+| placed setup slack at SS, `vma` | no worse than -47 ps | +30.9 ps, ideal clocks, bank views before the bank's clock tree | `make top-place`, [runs/top_placement.rst](runs/top_placement.rst) |
+| cells as placed | about 190,000 | 81,235 (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
+| synthesized cells, `vma_bank` | at most 1.5 x 44,000 | 6,449 and the SRAM | [runs/synthesis.rst](runs/synthesis.rst) |
+| synthesized cells, `vma` | at most 1.5 x 28,000 | 8,436 and 8 banks | [runs/synthesis.rst](runs/synthesis.rst) |
+| bank starting utilization | 53% | 52.8% | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| channels between banks | at most 12 um | 11.976 um | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| die aspect | about 2:1, wide east-west | 1.39:1, a miss | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| SLVT share | at most 28% at each level | 0% at placement | `make bank-place`, `make top-place` |
+| mutants caught | 26 of 30 and 14 of 20 | 29 and 18 (`vma`), 28 and 18 (`vma_bank`) | `signoff run --only mutants` |
+| coverage of lines and branches | 90% | 99.59% and 99.42% | `signoff run --only coverage` |
+| insertion delay | at most 595 ps (714 ps from `clk_reg`) | not measured yet | |
+| static IR drop | at most 3% per rail | not measured yet | |
+| sign-off | SIGNOFF PASS at every level | not run in full yet | |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. The RTL, the testbench, the protocol models and
+the flow through placement at both levels have landed, and CI runs
+`signoff run --only lock,design,bench,mutants` at both levels (with coverage at
+the top), the flow through global placement of the bank, the floorplan check
+and `signoff run --early` at both levels. Clock trees, routing, GDS and a full
+sign-off run of each level are the next work, and the open items stand in
+[signoff/pending](signoff/pending). The die aspect misses 2:1, because a bank
+at 53% is narrower than its SRAM is tall and the SRAM can't be turned by a
+quarter. The RTL is not frozen yet.
+
+The sign-off command is the only judge of sign-off. Where this README or the
+run records give a figure of our own, it is marked as such.
 
 ## Layout of the repository
 
