@@ -257,9 +257,42 @@ Size
 ~~~~
 
 The requirements estimate 22,000 cells a bank and 14,000 for the top. The trial
-synthesis gives the figures recorded in the run table, and NUM_BANKS stays at 8
-because it comes nearest to the estimate of 190,000 cells. Nothing is added to
-reach a size.
+synthesis gives 6,449 cells and the SRAM for a bank, and 8,436 cells for the top
+around its eight banks. As placed, with taps, port buffers and repair, a bank
+has 8,150 cells and the top 16,032, so eight banks come to 81,235 cells. The
+clock trees and hold buffers are still to come. Six banks would give about
+65,000 cells as placed, so NUM_BANKS stays at 8 as the value nearest the
+estimate of 190,000. The corrected plan is about 8,500 cells a bank and 17,000
+for the top, and nothing is added to reach a size.
+
+Floorplan
+---------
+
+The SRAM may stand only in R0, R180, MX or MY, because a bit-cell array turned
+by a quarter can't be built in a FinFET process. It therefore stands 84 um tall
+in every bank, and the bank's height follows from it.
+
+- A bank is sized at 53% from the netlist after the scan-flop swap, with the
+  room for the late change inside that figure. Its core is 55.3 x 84.2 um and
+  its die 56.4 x 86.4 um.
+- The SRAM stands in MX against the bank's east edge, with its pins toward the
+  logic, and its clock, control and address pins near the inner edge.
+- The inner edge (south in the bank's own frame) carries the write, grant,
+  clock, reset, epoch, free, inner-port and scan pins, and the outer edge (north)
+  the outer port.
+- The top places two rows of four banks with the south row mirrored, channels
+  of 11.976 um between the columns and a spine of 11.88 um between the rows.
+  The west column (19.92 um) holds ingress, matcher, registers and the reset
+  synchronizers, and strips of 8.64 um on the north and south edges hold each
+  eye's sequencer and return tree.
+- The die is 285.7 x 206.3 um, which is 1.39:1. That misses the specification's
+  2:1 by 31%, because at 53% a bank is narrower (56 um) than the SRAM is tall.
+  A taller bank only makes the die squarer, and reaching 2:1 would need a turned
+  SRAM or padding, so we list it as a miss.
+- Banks route to M5 with their supply pins on M5. The top routes signals to M7
+  and carries its grid to M9.
+
+The study behind these choices is recorded in the run records.
 
 Late change
 -----------

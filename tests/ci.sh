@@ -42,7 +42,7 @@ step lock signoff lock
 step function_vma_bank verdict "$LOGS/function_vma_bank.out" \
   signoff run signoff/vma_bank.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function_vma_bank
 step function_vma verdict "$LOGS/function_vma.out" \
-  signoff run signoff/vma.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_function_vma
+  signoff run signoff/vma.toml --only lock,design,bench,mutants,coverage,goals -j "$THREADS" --out build/signoff/ci_function_vma
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_vma_bank make ci-flow THREADS="$THREADS"
