@@ -12,6 +12,7 @@ KIT := $(FLOW_SCRIPTS)/asap7.tcl
 OPEN := $(FLOW_SCRIPTS)/open.tcl $(KIT)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract
+.PHONY: bank-stitch bank-cts bank-route bank-final bank-views
 .PHONY: top-synth top-floorplan top-place
 .PHONY: ci-flow check-floorplan check-floorplan-top flow-force
 flow-force:
@@ -83,6 +84,66 @@ bank-synth: $(BANK)/synth.v
 bank-floorplan: $(BANK)/2_3_pdn.odb
 bank-place: $(BANK)/3_4_placed.odb
 
+# BANK BACK END
+# The chain is traced on each database that it is written from.
+BANK_BACK_END := $(FLOW_SCRIPTS)/vma_bank_back_end_settings.tcl $(OPEN) $(BANK_SETTINGS) $(BANK_SDC)
+$(BANK)/stamps/scan_stitch: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_trace.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+$(BANK)/4_1_stitch.odb: $(BANK)/3_4_placed.odb $(BANK)/stamps/scan_stitch
+	$(call flow_openroad,vma_bank,scan_stitch.tcl,4_1_stitch)
+	CHAIN_ODB=$@ CHAIN_FILE=$(BANK)/reports/4_1_scan_chain.txt LEVEL=vma_bank \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan_trace.tcl > $(BANK)/logs/4_1_scan_trace.log 2>&1 || \
+	  { tail -30 $(BANK)/logs/4_1_scan_trace.log; rm -f $@; exit 1; }
+	@grep '^scan:' $(BANK)/logs/4_1_scan_trace.log
+
+$(BANK)/stamps/clock_tree: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/clock_tree.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+$(BANK)/4_2_clock_tree.odb: $(BANK)/4_1_stitch.odb $(BANK)/stamps/clock_tree
+	$(call flow_openroad,vma_bank,clock_tree.tcl,4_2_clock_tree)
+
+$(BANK)/stamps/global_route: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/global_route.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+$(BANK)/5_1_global_route.odb: $(BANK)/4_2_clock_tree.odb $(BANK)/stamps/global_route
+	$(call flow_openroad,vma_bank,global_route.tcl,5_1_global_route)
+
+$(BANK)/stamps/detail_route: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/detail_route.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+$(BANK)/5_2_route.odb: $(BANK)/5_1_global_route.odb $(BANK)/stamps/detail_route
+	$(call flow_openroad,vma_bank,detail_route.tcl,5_2_route)
+
+# Fill, the final database and DEF, one extraction for every corner, and the
+# chain file for the shift simulation.
+$(BANK)/stamps/final: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/scan_trace.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+$(BANK)/final.odb $(BANK)/final.def $(BANK)/final.spef &: $(BANK)/5_2_route.odb $(BANK)/stamps/final
+	@mkdir -p $(BANK)/logs
+	FINAL_SOURCE=$(BANK)/5_2_route.odb LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl \
+	  > $(BANK)/logs/6_final.log 2>&1 || { tail -30 $(BANK)/logs/6_final.log; exit 1; }
+	CHAIN_ODB=$(BANK)/final.odb CHAIN_FILE=$(BANK)/scan_chain.txt LEVEL=vma_bank \
+	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan_trace.tcl > $(BANK)/logs/6_scan_trace.log 2>&1 || \
+	  { tail -30 $(BANK)/logs/6_scan_trace.log; rm -f $(BANK)/final.odb; exit 1; }
+	@grep '^scan:' $(BANK)/logs/6_scan_trace.log
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and the kit's cell
+# layouts. The SRAM has no layout in the kit and stays an empty cell.
+BANK_LEFS = $(abspath $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
+BANK_CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BANK)/final.gds: $(BANK)/final.def $(FLOW_SCRIPTS)/stream.py
+	STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt STREAM_LEFS="$(BANK_LEFS)" \
+	  STREAM_GDS="$(BANK_CELL_GDS)" STREAM_DEF=$(BANK)/final.def STREAM_TOP=vma_bank STREAM_GDS_OUT=$(@:.gds=.new.gds) \
+	  klayout -b -r $(FLOW_SCRIPTS)/stream.py > $(BANK)/logs/6_stream.log 2>&1 || \
+	  { tail -30 $(BANK)/logs/6_stream.log; rm -f $(@:.gds=.new.gds); exit 1; }
+	@grep '^stream:' $(BANK)/logs/6_stream.log
+	mv -f $(@:.gds=.new.gds) $@
+
+bank-stitch: $(BANK)/4_1_stitch.odb
+bank-cts: $(BANK)/4_2_clock_tree.odb
+bank-route: $(BANK)/5_2_route.odb
+bank-final: $(BANK)/final.odb $(BANK)/final.gds
+
 # CI
 # The bank through global placement, then its constraints, macros and supply
 # pins in every mode. Unconstrained endpoints, constraints that match nothing,
@@ -100,26 +161,31 @@ ci-flow: $(BANK)/3_1_global_place.odb
 	done
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(BANK)/3_4_placed.odb
-	@LEVEL=vma_bank $(OPENROAD_RUN) flow/check_floorplan.tcl > $(BANK)/logs/check_floorplan.log 2>&1; \
+# The bank is held to them once its chain is stitched.
+check-floorplan: $(BANK)/4_1_stitch.odb
+	@CHECK_ODB=$(BANK)/4_1_stitch.odb LEVEL=vma_bank $(OPENROAD_RUN) flow/check_floorplan.tcl \
+	  > $(BANK)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep '^floorplan:' $(BANK)/logs/check_floorplan.log; \
 	  if [ $$status -ne 0 ]; then echo "check-floorplan: failed (exit $$status)"; exit 1; fi; \
 	  grep -q '^floorplan: vma_bank, 0 failures' $(BANK)/logs/check_floorplan.log || \
 	    { echo "check-floorplan: no summary"; exit 1; }
 
 # BANK VIEWS
-# The abstract and one timing view per corner, each written in a session of
-# its own.
+# The abstract, the netlist, the SDC and one timing view and SPEF for each
+# corner of the routed bank, each corner written in a session of its own.
 $(BANK)/stamps/abstract: flow-force
-	$(call flow_stamp,$(FLOW_SCRIPTS)/abstract.tcl $(BANK_SETTINGS) $(BANK_SDC),$(FLOW_TOOLS))
+	$(call flow_stamp,$(FLOW_SCRIPTS)/abstract.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
 BANK_VIEWS := $(addprefix $(BANK)/views/,vma_bank.lef vma_bank_slow.lib vma_bank_typical.lib vma_bank_fast.lib)
-$(BANK_VIEWS) &: $(BANK)/3_4_placed.odb $(BANK)/stamps/abstract
+BANK_HANDOFF := $(BANK_VIEWS) $(addprefix $(BANK)/views/,vma_bank.v vma_bank.sdc \
+  vma_bank_slow.spef vma_bank_typical.spef vma_bank_fast.spef)
+$(BANK_HANDOFF) &: $(BANK)/final.odb $(BANK)/final.spef $(BANK)/stamps/abstract
 	@mkdir -p $(BANK)/logs
 	@for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl \
-	    > $(BANK)/logs/4_abstract_$$corner.log 2>&1 || { tail -30 $(BANK)/logs/4_abstract_$$corner.log; exit 1; }; \
+	    > $(BANK)/logs/7_views_$$corner.log 2>&1 || { tail -30 $(BANK)/logs/7_views_$$corner.log; exit 1; }; \
 	done
 bank-abstract: $(BANK_VIEWS)
+bank-views: $(BANK_HANDOFF)
 
 # TOP
 TOP_SETTINGS := $(FLOW_SCRIPTS)/vma_settings.tcl $(KIT)
@@ -180,10 +246,15 @@ check-floorplan-top: $(TOP)/3_4_placed.odb
 
 # PICTURES
 # Small layout pictures of the placed levels, as kept in runs/.
-.PHONY: bank-picture top-picture
+.PHONY: bank-picture top-picture bank-routed-picture
 bank-picture: $(BANK)/3_4_placed.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(abspath $(BANK)/reports/bank_placed.png) PICTURE_WIDTH=300 \
 	  LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/picture.tcl > $(BANK)/logs/picture.log 2>&1
 top-picture: $(TOP)/3_4_placed.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(abspath $(TOP)/reports/top_placed.png) PICTURE_WIDTH=720 \
 	  LEVEL=vma $(OPENROAD_RUN) $(FLOW_SCRIPTS)/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# The routed bank is drawn from its GDS, with the wires of M1 to M5.
+bank-routed-picture: $(BANK)/final.gds
+	PICTURE_GDS=$< PICTURE_PNG=$(BANK)/reports/bank_routed.png PICTURE_WIDTH=300 \
+	  klayout -b -r $(FLOW_SCRIPTS)/picture_routed.py > $(BANK)/logs/picture_routed.log 2>&1

@@ -56,7 +56,7 @@ set place_density 0.62
 set setup_margin_ps 0
 
 # SCAN
-set scan_chains_stitched 0
+set scan_chains_stitched 1
 
 # OVERRIDES FOR TRIAL RUNS
 if {[info exists ::env(RTL_FILES)]} { set rtl_files $::env(RTL_FILES) }
