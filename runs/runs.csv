@@ -13,3 +13,8 @@ top,vma,global placement,30.9,0,-8.1,not run,not run,1785.0,
 top,vma,design repair,30.9,0,1.0,not run,not run,1822.3,
 top,vma,setup repair,30.9,0,1.0,not run,not run,1822.3,no setup violation
 top,vma,detailed placement,30.9,0,1.9,0,not run,1822.3,ideal clocks; bank views from before the bank's clock tree
+bank,vma_bank,chain stitched,110.3,0,-5.8,not run,not run,1146.8,one chain of 1625 flops
+bank,vma_bank,clock tree and hold repair,56.2,0,6.0,not run,not run,1263.2,645 hold buffers
+bank,vma_bank,global route,48.2,0,8.2,0,not run,1263.4,
+bank,vma_bank,routed and filled,52.8,0,6.8,0,0,1263.4,router's own check
+bank signoff,vma_bank,sign-off,53.4,0,6.8,0,0,1240.6,SIGNOFF PASS; drc_violations 0 (15384 stock markers)
