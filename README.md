@@ -38,8 +38,9 @@ estimate.
 | mutants caught | 26 of 30 and 14 of 20 | 29 and 18 (`vma`), 28 and 18 (`vma_bank`) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | 99.59% and 99.42% | `signoff run --only coverage` |
 | insertion delay | at most 595 ps (714 ps from `clk_reg`) | not measured yet | |
-| static IR drop | at most 3% per rail | not measured yet | |
-| sign-off | SIGNOFF PASS at every level | not run in full yet | |
+| static IR drop | at most 3% per rail (1% bank, 2% top) | 0.143% in the bank; the top not measured yet | bank sign-off run |
+| sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS (setup +53.4 ps, hold +6.8 ps) | `signoff run signoff/vma_bank.toml --record` at commit `6aec24e`, [runs/bank_back_end.rst](runs/bank_back_end.rst) |
+| sign-off, `vma` | SIGNOFF PASS | not run in full yet | |
 
 ## Status
 
