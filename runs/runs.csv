@@ -18,3 +18,6 @@ bank,vma_bank,clock tree and hold repair,56.2,0,6.0,not run,not run,1263.2,645 h
 bank,vma_bank,global route,48.2,0,8.2,0,not run,1263.4,
 bank,vma_bank,routed and filled,52.8,0,6.8,0,0,1263.4,router's own check
 bank signoff,vma_bank,sign-off,53.4,0,6.8,0,0,1240.6,SIGNOFF PASS; drc_violations 0 (15384 stock markers)
+bank tree 1,vma_bank,clock tree and hold repair,48.0,0,9.1,not run,not run,1288.5,SRAM clock behind the write-data gate; chain by location only; 992 hold buffers
+bank tree 2,vma_bank,clock tree and hold repair,47.0,0,7.6,not run,not run,,SRAM on a BUFx8 copy of a free leaf at 254 ps (SS); 821 hold buffers
+bank signoff 3,vma_bank,sign-off,53.4,0,6.8,0,0,1240.6,SIGNOFF PASS with record compared (28 passed)
