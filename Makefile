@@ -6,11 +6,13 @@ THREADS ?= 8
 export THREADS
 
 include flow/flow.mk
+include flow/top.mk
+include checks/checks.mk
 include model/model.mk
 
-.PHONY: all test signoff-function signoff-early
+.PHONY: all test signoff signoff-function
 
-all: bank-place top-place
+all: bank-final bank-views top-final
 
 # CHECKS RUN ON EVERY LANDING
 test:
@@ -19,3 +21,17 @@ test:
 signoff-function:
 	signoff run signoff/vma_bank.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_vma_bank
 	signoff run signoff/vma.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_vma
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command at each level,
+# then our own checks. The top's run needs the bank's to have passed, and our
+# checks read both runs, so every step runs and the target fails at the end if
+# any did.
+signoff:
+	@status=0; \
+	$(MAKE) bank-final bank-views || status=1; \
+	signoff run signoff/vma_bank.toml -j $(THREADS) || status=1; \
+	$(MAKE) top-final || status=1; \
+	signoff run signoff/vma.toml -j $(THREADS) || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status

@@ -40,10 +40,35 @@ at least ``9 + k`` beats for one beat per cycle, and at most 255.
 Power
 -----
 
-The top carries its grid to M9 and is fed from a bump array on M9 whose
-positions are given in the top's sign-off configuration. Each bank's supply pins
-are on M5. The static drop is shared out as 1% inside a bank and 2% in the top
-grid.
+The top carries its grid to M9 and is fed from an array of bumps over the
+whole die. The M9 straps run north to south in pairs, VSS to the west and VDD
+to the east, each 1.6 um wide and 2 um apart from centre to centre. The pairs
+repeat every 21.6 um and are centred on the die, so that one column of bumps
+stands over each pair. The origin is the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - columns
+     - 13, centred at x = 13.26 + 21.6 k um for k = 0 to 12
+   * - rows
+     - 5, centred at y = 16.74 + 43.2 r um for r = 0 to 4
+   * - VDD bumps
+     - 35, in the columns of even k, on the VDD strap at x + 1 um
+   * - VSS bumps
+     - 30, in the columns of odd k, on the VSS strap at x - 1 um
+   * - pitch of one rail
+     - 43.2 um in x and in y
+   * - bump pad
+     - 12 um square
+
+The top's sign-off configuration feeds each bump at three points on its
+strap, at its centre and 4 um to either side. Each bank's supply pins are on
+M5, where the top's M6 straps cross them. The static drop is shared out as 1%
+inside a bank and 2% in the top grid, and the top's check counts every bank
+with the power of the bank's own sign-off run, its SRAM included.
 
 Placement at the chip level
 ---------------------------

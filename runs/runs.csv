@@ -21,3 +21,10 @@ bank signoff,vma_bank,sign-off,53.4,0,6.8,0,0,1240.6,SIGNOFF PASS; drc_violation
 bank tree 1,vma_bank,clock tree and hold repair,48.0,0,9.1,not run,not run,1288.5,SRAM clock behind the write-data gate; chain by location only; 992 hold buffers
 bank tree 2,vma_bank,clock tree and hold repair,47.0,0,7.6,not run,not run,,SRAM on a BUFx8 copy of a free leaf at 254 ps (SS); 821 hold buffers
 bank signoff 3,vma_bank,sign-off,53.4,0,6.8,0,0,1240.6,SIGNOFF PASS with record compared (28 passed)
+top trial banks on clk,vma,clock tree,,,,not run,not run,,tree builder put banks and gates on a macro tree: 262 delay buffers and 2352 ps latency
+top final views,vma,placement,22.3,0,-0.6,0,not run,1822.4,final bank views; ideal clocks
+top final views,vma,chains stitched,9.1,0,-10.8,not run,not run,1824.3,8 chains of 359 to 362 top flops
+top final views,vma,clock tree and repair,9.3,0,9.8,not run,not run,2065.4,own bank trunk; 1838 hold buffers
+top final views,vma,global route,4.4,0,8.2,0,not run,2083.9,253 hold buffers
+top final views,vma,detailed route,11.5,0,-42.9,0,0,2083.9,extracted; routed trunk 78 ps early against the banks
+top final views,vma,ECO swaps,18.7,0,-16.1,0,0,2083.9,13 trunk buffers RVT and 459 tree buffers SLVT

@@ -1,10 +1,14 @@
 include = "signoff/vma.limits.toml"
 design = "designs/vma.json"
 
+# A trial build is judged from its own folder with -D top_build=FOLDER.
+[vars]
+top_build = "build/vma"
+
 [files]
 synth = "build/vma/synth.v"
-odb = "build/vma/final.odb"
-gds = "build/vma/final.gds"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +27,57 @@ name = "vma_bank"
 lef = "build/vma_bank/views/vma_bank.lef"
 gds = "build/vma_bank/final.gds"
 lib = { slow = "build/vma_bank/views/vma_bank_slow.lib", fast = "build/vma_bank/views/vma_bank_fast.lib", typical = "build/vma_bank/views/vma_bank_typical.lib" }
+
+# POWER
+# The bump array of the integration notes: 13 columns 21.6 um apart, one over
+# each M9 pair, with the rails alternating by column, and 5 rows 43.2 um
+# apart. Each 12 um bump feeds its rail's strap at three points under the
+# pad. Every bank counts with the power of its own sign-off run, which holds
+# its SRAM's 3 mW.
+[power]
+sources.VDD = [
+  ["M9", 14.26, 12.74], ["M9", 14.26, 16.74], ["M9", 14.26, 20.74], ["M9", 14.26, 55.94], ["M9", 14.26, 59.94],
+  ["M9", 14.26, 63.94], ["M9", 14.26, 99.14], ["M9", 14.26, 103.14], ["M9", 14.26, 107.14], ["M9", 14.26, 142.34],
+  ["M9", 14.26, 146.34], ["M9", 14.26, 150.34], ["M9", 14.26, 185.54], ["M9", 14.26, 189.54], ["M9", 14.26, 193.54],
+  ["M9", 57.46, 12.74], ["M9", 57.46, 16.74], ["M9", 57.46, 20.74], ["M9", 57.46, 55.94], ["M9", 57.46, 59.94],
+  ["M9", 57.46, 63.94], ["M9", 57.46, 99.14], ["M9", 57.46, 103.14], ["M9", 57.46, 107.14], ["M9", 57.46, 142.34],
+  ["M9", 57.46, 146.34], ["M9", 57.46, 150.34], ["M9", 57.46, 185.54], ["M9", 57.46, 189.54], ["M9", 57.46, 193.54],
+  ["M9", 100.66, 12.74], ["M9", 100.66, 16.74], ["M9", 100.66, 20.74], ["M9", 100.66, 55.94], ["M9", 100.66, 59.94],
+  ["M9", 100.66, 63.94], ["M9", 100.66, 99.14], ["M9", 100.66, 103.14], ["M9", 100.66, 107.14], ["M9", 100.66, 142.34],
+  ["M9", 100.66, 146.34], ["M9", 100.66, 150.34], ["M9", 100.66, 185.54], ["M9", 100.66, 189.54], ["M9", 100.66, 193.54],
+  ["M9", 143.86, 12.74], ["M9", 143.86, 16.74], ["M9", 143.86, 20.74], ["M9", 143.86, 55.94], ["M9", 143.86, 59.94],
+  ["M9", 143.86, 63.94], ["M9", 143.86, 99.14], ["M9", 143.86, 103.14], ["M9", 143.86, 107.14], ["M9", 143.86, 142.34],
+  ["M9", 143.86, 146.34], ["M9", 143.86, 150.34], ["M9", 143.86, 185.54], ["M9", 143.86, 189.54], ["M9", 143.86, 193.54],
+  ["M9", 187.06, 12.74], ["M9", 187.06, 16.74], ["M9", 187.06, 20.74], ["M9", 187.06, 55.94], ["M9", 187.06, 59.94],
+  ["M9", 187.06, 63.94], ["M9", 187.06, 99.14], ["M9", 187.06, 103.14], ["M9", 187.06, 107.14], ["M9", 187.06, 142.34],
+  ["M9", 187.06, 146.34], ["M9", 187.06, 150.34], ["M9", 187.06, 185.54], ["M9", 187.06, 189.54], ["M9", 187.06, 193.54],
+  ["M9", 230.26, 12.74], ["M9", 230.26, 16.74], ["M9", 230.26, 20.74], ["M9", 230.26, 55.94], ["M9", 230.26, 59.94],
+  ["M9", 230.26, 63.94], ["M9", 230.26, 99.14], ["M9", 230.26, 103.14], ["M9", 230.26, 107.14], ["M9", 230.26, 142.34],
+  ["M9", 230.26, 146.34], ["M9", 230.26, 150.34], ["M9", 230.26, 185.54], ["M9", 230.26, 189.54], ["M9", 230.26, 193.54],
+  ["M9", 273.46, 12.74], ["M9", 273.46, 16.74], ["M9", 273.46, 20.74], ["M9", 273.46, 55.94], ["M9", 273.46, 59.94],
+  ["M9", 273.46, 63.94], ["M9", 273.46, 99.14], ["M9", 273.46, 103.14], ["M9", 273.46, 107.14], ["M9", 273.46, 142.34],
+  ["M9", 273.46, 146.34], ["M9", 273.46, 150.34], ["M9", 273.46, 185.54], ["M9", 273.46, 189.54], ["M9", 273.46, 193.54],
+]
+sources.VSS = [
+  ["M9", 33.86, 12.74], ["M9", 33.86, 16.74], ["M9", 33.86, 20.74], ["M9", 33.86, 55.94], ["M9", 33.86, 59.94],
+  ["M9", 33.86, 63.94], ["M9", 33.86, 99.14], ["M9", 33.86, 103.14], ["M9", 33.86, 107.14], ["M9", 33.86, 142.34],
+  ["M9", 33.86, 146.34], ["M9", 33.86, 150.34], ["M9", 33.86, 185.54], ["M9", 33.86, 189.54], ["M9", 33.86, 193.54],
+  ["M9", 77.06, 12.74], ["M9", 77.06, 16.74], ["M9", 77.06, 20.74], ["M9", 77.06, 55.94], ["M9", 77.06, 59.94],
+  ["M9", 77.06, 63.94], ["M9", 77.06, 99.14], ["M9", 77.06, 103.14], ["M9", 77.06, 107.14], ["M9", 77.06, 142.34],
+  ["M9", 77.06, 146.34], ["M9", 77.06, 150.34], ["M9", 77.06, 185.54], ["M9", 77.06, 189.54], ["M9", 77.06, 193.54],
+  ["M9", 120.26, 12.74], ["M9", 120.26, 16.74], ["M9", 120.26, 20.74], ["M9", 120.26, 55.94], ["M9", 120.26, 59.94],
+  ["M9", 120.26, 63.94], ["M9", 120.26, 99.14], ["M9", 120.26, 103.14], ["M9", 120.26, 107.14], ["M9", 120.26, 142.34],
+  ["M9", 120.26, 146.34], ["M9", 120.26, 150.34], ["M9", 120.26, 185.54], ["M9", 120.26, 189.54], ["M9", 120.26, 193.54],
+  ["M9", 163.46, 12.74], ["M9", 163.46, 16.74], ["M9", 163.46, 20.74], ["M9", 163.46, 55.94], ["M9", 163.46, 59.94],
+  ["M9", 163.46, 63.94], ["M9", 163.46, 99.14], ["M9", 163.46, 103.14], ["M9", 163.46, 107.14], ["M9", 163.46, 142.34],
+  ["M9", 163.46, 146.34], ["M9", 163.46, 150.34], ["M9", 163.46, 185.54], ["M9", 163.46, 189.54], ["M9", 163.46, 193.54],
+  ["M9", 206.66, 12.74], ["M9", 206.66, 16.74], ["M9", 206.66, 20.74], ["M9", 206.66, 55.94], ["M9", 206.66, 59.94],
+  ["M9", 206.66, 63.94], ["M9", 206.66, 99.14], ["M9", 206.66, 103.14], ["M9", 206.66, 107.14], ["M9", 206.66, 142.34],
+  ["M9", 206.66, 146.34], ["M9", 206.66, 150.34], ["M9", 206.66, 185.54], ["M9", 206.66, 189.54], ["M9", 206.66, 193.54],
+  ["M9", 249.86, 12.74], ["M9", 249.86, 16.74], ["M9", 249.86, 20.74], ["M9", 249.86, 55.94], ["M9", 249.86, 59.94],
+  ["M9", 249.86, 63.94], ["M9", 249.86, 99.14], ["M9", 249.86, 103.14], ["M9", 249.86, 107.14], ["M9", 249.86, 142.34],
+  ["M9", 249.86, 146.34], ["M9", 249.86, 150.34], ["M9", 249.86, 185.54], ["M9", 249.86, 189.54], ["M9", 249.86, 193.54],
+]
 
 # PORT BUDGETS
 # The specification's budgets are in the included limits. These entries
@@ -53,6 +108,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the two low byte-address bits are ignored, as the interface specifies for 32-bit registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low response bit is 0"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -35,6 +35,7 @@ set macro_libs(ss) [list $bank_dir/views/vma_bank_slow.lib]
 set macro_libs(tt) [list $bank_dir/views/vma_bank_typical.lib]
 set macro_libs(ff) [list $bank_dir/views/vma_bank_fast.lib]
 set macro_lefs [list $bank_dir/views/vma_bank.lef]
+set bank_views_final [file exists $bank_dir/views/READY]
 
 # LAYOUT LIBRARIES
 set layout_vts {LVT RVT SLVT}
@@ -70,7 +71,25 @@ set setup_margin_ps 0
 
 # SCAN
 set scan_chains_stitched 0
+if {[info exists ::env(SCAN_STITCHED)]} { set scan_chains_stitched $::env(SCAN_STITCHED) }
+
+# CLOCK TREES
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_port_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 8
+set clock_cluster_diameter 25
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_ps 8
+set hold_margin_ps 10
+
+# ROUTING
+set route_adjustment 0.25
+set route_hold_margin_ps 30     ;# extracted hold came 21 ps under the estimate at 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # OVERRIDES FOR TRIAL RUNS
 if {[info exists ::env(RTL_FILES)]} { set rtl_files $::env(RTL_FILES) }
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+if {[info exists ::env(CLOCK_CLUSTER)]} { lassign $::env(CLOCK_CLUSTER) clock_cluster_size clock_cluster_diameter }

@@ -1,0 +1,26 @@
+# SIGN-OFF CHECKS
+.PHONY: signoff-checks checks-cases checks-standin
+CHECK_NAMES := flat_timing insertion_delay scan_shift four_state slvt_share floorplan_figures ir_drop_total clock_slew
+.PHONY: $(addprefix check-,$(CHECK_NAMES))
+
+signoff-checks:
+	@CHECK_THREADS=$(THREADS) bash checks/run_checks.sh
+
+$(addprefix check-,$(CHECK_NAMES)): check-%:
+	@CHECK_THREADS=$(THREADS) bash checks/$*.sh
+
+# Each check on its bad input from tests/cases, where it must fail.
+checks-cases:
+	@CHECK_THREADS=$(THREADS) bash checks/run_cases.sh
+
+# Netlists and parasitics of the latest databases, laid out as a sign-off
+# run's, for running the checks before sign-off. STANDIN_EXTRACT=1 extracts a
+# routed database, and placement estimates are used otherwise.
+STANDIN_BANK_ODB ?= $(BANK)/3_4_placed.odb
+STANDIN_TOP_ODB ?= $(TOP)/3_4_placed.odb
+checks-standin:
+	@mkdir -p build/checks
+	LEVEL=vma_bank STANDIN_ODB=$(STANDIN_BANK_ODB) STANDIN_DIR=build/checks/standin/vma_bank \
+	  $(OPENROAD_RUN) checks/standin.tcl > build/checks/standin_vma_bank.log 2>&1
+	LEVEL=vma STANDIN_ODB=$(STANDIN_TOP_ODB) STANDIN_DIR=build/checks/standin/vma \
+	  $(OPENROAD_RUN) checks/standin.tcl > build/checks/standin_vma.log 2>&1

@@ -1,0 +1,47 @@
+source checks/flat_load.tcl
+
+set mode $::env(SIGNOFF_MODE)
+set label "$mode/[string toupper $corner]"
+
+# ANNOTATION
+# Every driver with a load must carry extracted parasitics. Unread inputs
+# (the low AXI address bits) have none.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing {}
+set partial {}
+set listing none
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ partially} $line]} {
+    set listing partial
+  } elseif {[regexp {Found \d+ unannotated} $line]} {
+    set listing whole
+  } elseif {$listing eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  } elseif {$listing eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend missing $name
+    }
+  }
+}
+puts "flat: $label annotation [llength $missing] loaded drivers without parasitics, [llength $partial] partly annotated [lrange [concat $missing $partial] 0 4]"
+foreach name $missing { puts "flat: unannotated $name" }
+foreach name $partial { puts "flat: partly $name" }
+
+# SLACK
+set setup [sta::worst_slack_cmd max]
+puts [format "flat: %s port budgets from the mean arrival, clk %.1f ps, clk_reg %.1f ps" $label \
+  [mean_clock_arrival clk] [mean_clock_arrival clk_reg]]
+set hold [sta::worst_slack_cmd min]
+if {$setup > 1e29 || $hold > 1e29} { error "no timed path in $label" }
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+report_checks -path_delay min -digits 1
+puts [format "flat: %s setup %.1f ps hold %.1f ps" $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source checks/common.sh
+CASES="${CASES:-flat_timing insertion_delay scan_shift four_state slvt_share floorplan_figures ir_drop_total clock_slew}"
+export CHECKS_BUILD=$CHECKS_BUILD/cases
+mkdir -p "$CHECKS_BUILD"
+
+run_case() {
+  local check=$1
+  shift
+  case $check in
+    flat_timing)
+      CHECK_SDC=tests/cases/flat_timing.sdc bash checks/flat_timing.sh ;;
+    insertion_delay)
+      CHECK_SDC=tests/cases/insertion_delay.sdc bash checks/insertion_delay.sh ;;
+    scan_shift)
+      python3 tests/cases/scan_shift.py --level vma_bank --netlist "$BANK_NETLIST" --fault \
+        --out "$CHECKS_BUILD/scan_shift/vma_bank.v" || return 0
+      python3 checks/scan_shift.py --level vma_bank --bank "$CHECKS_BUILD/scan_shift/vma_bank.v" \
+        --build "$CHECKS_BUILD/scan_shift/run" ;;
+    four_state)
+      python3 tests/cases/four_state.py "$CHECKS_BUILD/four_state/vma_regs.sv" || return 0
+      python3 checks/four_state.py --level vma --view rtl --replace "rtl/vma_regs.sv=$CHECKS_BUILD/four_state/vma_regs.sv" \
+        --build "$CHECKS_BUILD/four_state" ;;
+    slvt_share)
+      python3 checks/slvt_share.py vma_bank=tests/cases/slvt_share.v ;;
+    floorplan_figures)
+      CASE_OUT=$CHECKS_BUILD/floorplan_figures.odb openroad -no_init -no_splash -exit -threads "$CHECK_THREADS" \
+        tests/cases/floorplan_figures.tcl \
+        > "$CHECKS_BUILD/floorplan_figures_case.log" 2>&1 || return 0
+      TOP_ODB=$CHECKS_BUILD/floorplan_figures.odb bash checks/floorplan_figures.sh ;;
+    ir_drop_total)
+      python3 checks/ir_drop_total.py --bank tests/cases/ir_drop_total/vma_bank.json \
+        --top tests/cases/ir_drop_total/vma.json ;;
+    clock_slew)
+      TOP_SDC=tests/cases/clock_slew.sdc bash checks/clock_slew.sh ;;
+  esac
+}
+
+# A case that does not fail, or fails without a verdict line, is an error.
+broken=()
+for check in $CASES; do
+  mkdir -p "$CHECKS_BUILD/$check"
+  run_case "$check" > "$CHECKS_BUILD/$check.log" 2>&1
+  status=$?
+  grep -E "^$check: FAIL" "$CHECKS_BUILD/$check.log" | sed "s/^/case /"
+  if [ $status -eq 0 ] || ! grep -qE "^$check: FAIL" "$CHECKS_BUILD/$check.log"; then
+    echo "case $check: did not fail (exit $status, see $CHECKS_BUILD/$check.log)"
+    broken+=("$check")
+  fi
+done
+echo "checks-cases: ${#broken[@]} of $(wc -w <<<"$CASES") cases did not fail"
+[ ${#broken[@]} -eq 0 ]

@@ -1,0 +1,205 @@
+Nantes-VMA sign-off checks of our own
+=====================================
+
+Nantes-VMA is signed off as two levels, the bank partition ``vma_bank`` and the
+top ``vma`` with its eight bank copies. The sign-off tool judges each level on
+its own. What it does not measure is checked by the short scripts in
+``checks/``, which read the sign-off runs of both levels
+(``build/signoff/vma_bank`` and ``build/signoff/vma``): each level's
+``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``, and
+``report.json``. ``make signoff-checks`` runs all of them after both sign-off
+runs, and ``make check-NAME`` runs one. Scratch files go to ``build/checks``.
+
+Each script prints one line per item and a closing line
+``NAME: PASS ...`` or ``NAME: FAIL ...``, and exits 1 on a failure. A missing
+tool, file or report section, an unparsed line, a crash or a time-out (30
+minutes by default, ``CHECK_TIMEOUT``) fails the check. The target fails if
+any check fails, unless the check's name stands as a row of its own in
+``signoff/pending``, in which case it is reported as open. A row for a check
+that passes fails the target, so that stale rows are removed.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - script
+     - what is measured
+     - limit
+   * - ``flat_timing``
+     - ``flat_timing.sh``
+     - worst setup and hold slack, both levels flat in OpenSTA, func and shift
+       modes at SS and FF, one session each
+     - no negative slack, every loaded driver annotated
+   * - ``insertion_delay``
+     - ``insertion_delay.sh``
+     - latest arrival of the rising clock edge at every flop and SRAM clock
+       pin, flat, at SS in func mode with the late derate and the SDC's port
+       driver
+     - 595 ps from ``clk``, 714 ps from ``clk_reg``, every sink reached
+   * - ``scan_shift``
+     - ``scan_shift.sh``
+     - each chain traced in the final netlists, the bank's compared with the
+       layout's chain order, then a pattern shifted through it in Icarus
+       Verilog with ``scan_en`` high, for the bank alone and for the top
+     - the pattern comes out after exactly the chain's length of cycles, with
+       the traced inversion parity, and every scan flop is on a chain
+   * - ``four_state``
+     - ``four_state.sh``
+     - control outputs after reset in Icarus Verilog 13, on the RTL and on the
+       final netlists, for the bank alone and for the top
+     - no X or Z for 40 cycles after each reset ends
+   * - ``slvt_share``
+     - ``slvt_share.py``
+     - SLVT cells over all standard cells of each level's final netlist
+     - 28%, the specification's limit
+   * - ``floorplan_figures``
+     - ``floorplan_figures.tcl``
+     - channels between banks, the bank's starting utilization and the die's
+       aspect
+     - 12 um, 53% within one point, 2:1 within 10%
+   * - ``ir_drop_total``
+     - ``ir_drop_total.py``
+     - static drop per rail, the bank's and the top's sign-off figures added
+     - 3% per rail, the specification's limit
+   * - ``clock_slew``
+     - ``clock_slew.sh``
+     - slew at every leaf pin of the clock network, flat, each mode and corner
+     - the SDC's ``set_max_transition -clock_path``, if any
+
+How they work
+-------------
+
+Flat timing and insertion delay link the top's netlist with the bank's in
+``sta``, read the Liberty of one corner and the top's committed SDC with
+``SIGNOFF_MODE`` set, and propagate the clocks. OpenSTA does not join a bank
+copy's parasitics to the top's at the bank pin, since each network stays on
+its own driver. With ``read_spef -path`` for each copy, 1,966 drivers were
+left unannotated and 2,521 partly annotated on the bank's sign-off extraction
+and a top stand-in. ``spef_stitch.py`` therefore joins both levels' SPEF into
+one flat file per corner, in which the bank pin becomes an inner node of the
+joined net and the bank's values are written in the top's units (sign-off
+writes ns, pF and ohm, the flow's estimates ps, fF and kohm). The top's SDC
+leaves the SRAM's 10% typical-view derate to the bank's SDC, which a flat
+session does not read, so ``flat_load.tcl`` sets it again.
+
+The top's netlist names 36 clock-tree buffers exactly like the nets they drive
+(``clk_port_buffer``, ``clk_trunk_middle``, ``clk_delay_registers_0`` and so
+on). Verilog does not allow this, and Icarus Verilog stops on it. In SPEF the
+buffer's pins (``clk_trunk_middle:Y``) and the net's inner nodes
+(``clk_trunk_middle:3``) then look alike, and OpenSTA left those 36 drivers,
+the whole clock trunk, partly annotated. On the routed top, the worst hold at
+FF read -57.5 ps with the names as written and -20.4 ps with them apart. ``netlist.py`` therefore writes a copy of each netlist with these
+instances renamed (``clk_trunk_middle_cell``), and ``spef_stitch.py`` gives
+their pins the same new names. The simulations and the flat sessions read the
+copies. Nothing is skipped, and each run prints how many instances it renamed.
+
+The scan tracer follows each chain from ``scan_in`` through scan inputs,
+buffers, inverters and, at the top, through each bank copy by the bank's own
+chain. It stops at a fork, at a net that reaches no scan input, or at a loop.
+Every scan flop inverts, since SDFHx1 has only QN. On the bank, the traced
+order and the parity at each flop must match the chain order that layout
+writes (``build/vma_bank/scan_chain.txt``) position by position. Cell models
+come from the slow corner's Liberty through Yosys, and each clock gate gets a
+latch model, because Yosys leaves out their statetables. The SRAM takes the
+bench's model.
+
+The four-state bench ties every data input to 0, holds ``scan_en`` low, runs
+``clk_reg`` at half of ``clk`` in phase, and releases ``rst_n`` after 8 cycles
+and ``reg_rst_n`` after 6 cycles of ``clk_reg``. The core outputs are sampled
+on every falling edge of ``clk`` from the core reset's end, the AXI outputs
+from the register reset's end. The data buses (``eyl_data``, ``eyr_data``,
+``axi_rdata``, and the bank's ``po_data`` and ``pi_data``) and ``scan_out``
+are left out. The bank alone gets ``rst_n`` only, so 8 of its outputs are
+checked, against 16 at the top.
+
+The floorplan figures count the cells after the scan swap and the SRAM over
+the bank's core (from ``build/vma_bank/2_1_scan.odb``), and read the channels
+and the die from the top's final database, or the placed one until it exists.
+
+Before sign-off, ``make checks-standin`` writes a level's netlist and
+parasitics from a flow database in the layout of a sign-off run. A routed
+database is extracted with the kit's rules (``STANDIN_EXTRACT=1``), others get
+placement estimates with the clocks propagated, since the estimate leaves out
+the nets of ideal clocks.
+
+Limits
+------
+
+- The flat shift mode is weaker than sign-off's. With ``scan_en`` held at 1,
+  OpenSTA passes no clock edge through the clock gates, and on the stand-in
+  11,266 endpoints were unconstrained in shift against 2 in func (the scan
+  inputs behind the gates, the SRAM write data and the scan outputs). Shift
+  slack here covers only the registers in front of the gates.
+- The top's port budgets count from the register nearest the mean clock
+  arrival of the session. A flat session takes that mean over the banks' flops
+  too, so its port paths are measured against another reference than the
+  top's own sign-off. Each session prints the mean it used.
+- ``spef_stitch.py`` reads lumped and coupling capacitors and resistors. A
+  ``*CONN`` entry with a load or a slew stops it, because those values are not
+  converted.
+- The RTL's four-state simulation is optimistic where an ``if`` sees X. A lost
+  reset is found only where the register feeds back on itself. The netlist
+  models are pessimistic at muxes, so a netlist X must be traced before it is
+  believed.
+- The scan tracer follows buffers and inverters only. A lockup latch or any
+  other cell in a chain stops it with a failure. The top's chain order file
+  (``build/vma/scan_chains.txt``) is not compared yet.
+- ``ir_drop_total`` reads the ``drop/NET`` items of each ``ir`` check, or
+  ``ir_drop_pct_NET`` figures where a report has them.
+- ``clock_slew`` is not applicable to the committed SDCs, which set no
+  ``set_max_transition -clock_path``, nor do the files they source.
+
+Bad inputs
+----------
+
+Every check was run on the input in ``tests/cases/`` named after it by
+``make checks-cases``, and failed. The run was
+``CHECKS_BUILD=build/checks/standin_route/run TOP_OUT=build/checks/standin_route/vma
+bash checks/run_cases.sh``, on the bank's sign-off run and a top stand-in
+after global routing with placement estimates, before the renaming above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - bad input
+     - what the check printed
+   * - ``flat_timing``
+     - ``CHECK_SDC=tests/cases/flat_timing.sdc``, a setup uncertainty of one
+       period on ``clk``
+     - ``FAIL func/SS setup -905.7 ps`` (+9.3 ps with the committed SDC on the
+       same inputs)
+   * - ``insertion_delay``
+     - ``CHECK_SDC=tests/cases/insertion_delay.sdc``, ``clk_reg`` held at 0
+     - ``FAIL 122 sinks without arrival`` (all 122 reached with the committed
+       SDC)
+   * - ``scan_shift``
+     - ``tests/cases/scan_shift.py --fault``, the middle flop's SE tied low
+     - ``FAIL vma_bank scan_in to scan_out, 1625 flops, inverted, first known
+       bit after no cycles, 65 of 65 bits wrong``
+   * - ``four_state``
+     - ``tests/cases/four_state.py``, ``axi_rvalid`` left out of the register
+       reset
+     - ``FAIL vma rtl, 16 control outputs over 40 cycles after reset, 74
+       unknown samples axi_arready axi_rvalid``
+   * - ``slvt_share``
+     - ``tests/cases/slvt_share.v``, three SLVT cells of four
+     - ``FAIL vma_bank 75.0% SLVT of 4 cells``
+   * - ``floorplan_figures``
+     - ``tests/cases/floorplan_figures.tcl``, ``u_bank1`` moved 5 um east in
+       the placed top
+     - ``FAIL channels widest 16.976 um between u_bank0 and u_bank1``
+   * - ``ir_drop_total``
+     - ``tests/cases/ir_drop_total/``, reports with 0.80% and 2.30% on VDD
+     - ``FAIL VDD 3.10% (bank 0.80%, top 2.30%), limit 3%``
+   * - ``clock_slew``
+     - ``TOP_SDC=tests/cases/clock_slew.sdc``, a 5 ps clock-path limit
+     - ``FAIL vma/func/SS 23353 pins, worst 141.1 ps ... 23225 over``
+
+Latest results
+--------------
+
+RESULTS_PLACEHOLDER
