@@ -90,11 +90,13 @@ The top's netlist names 36 clock-tree buffers exactly like the nets they drive
 on). Verilog does not allow this, and Icarus Verilog stops on it. In SPEF the
 buffer's pins (``clk_trunk_middle:Y``) and the net's inner nodes
 (``clk_trunk_middle:3``) then look alike, and OpenSTA left those 36 drivers,
-the whole clock trunk, partly annotated. On the routed top, the worst hold at
-FF read -57.5 ps with the names as written and -20.4 ps with them apart. ``netlist.py`` therefore writes a copy of each netlist with these
-instances renamed (``clk_trunk_middle_cell``), and ``spef_stitch.py`` gives
-their pins the same new names. The simulations and the flat sessions read the
-copies. Nothing is skipped, and each run prints how many instances it renamed.
+the whole clock trunk, partly annotated. On the top after detailed routing,
+extracted by ``make checks-standin``, the worst hold at FF read -57.5 ps with
+the names as written and -20.4 ps with them apart. ``netlist.py`` therefore
+writes a copy of each netlist with these instances renamed
+(``clk_trunk_middle_cell``), and ``spef_stitch.py`` gives their pins the same
+new names. The simulations and the flat sessions read the copies. Nothing is
+skipped, and each run prints how many instances it renamed.
 
 The scan tracer follows each chain from ``scan_in`` through scan inputs,
 buffers, inverters and, at the top, through each bank copy by the bank's own
@@ -122,17 +124,20 @@ and the die from the top's final database, or the placed one until it exists.
 Before sign-off, ``make checks-standin`` writes a level's netlist and
 parasitics from a flow database in the layout of a sign-off run. A routed
 database is extracted with the kit's rules (``STANDIN_EXTRACT=1``), others get
-placement estimates with the clocks propagated, since the estimate leaves out
-the nets of ideal clocks.
+placement estimates with the clocks propagated. The estimate leaves out the
+nets of ideal clocks, and the first stand-ins were written that way. Of
+their 2,254 unannotated drivers, 470 remained with the bank's sign-off
+extraction in place of its stand-in, and all 470 drive the top's clock tree.
+The hold figures of those runs (-72.5 ps at SS) are therefore not meaningful.
 
 Limits
 ------
 
 - The flat shift mode is weaker than sign-off's. With ``scan_en`` held at 1,
-  OpenSTA passes no clock edge through the clock gates, and on the stand-in
-  11,266 endpoints were unconstrained in shift against 2 in func (the scan
-  inputs behind the gates, the SRAM write data and the scan outputs). Shift
-  slack here covers only the registers in front of the gates.
+  OpenSTA passes no clock edge through the clock gates, and on an early
+  stand-in 11,266 endpoints were unconstrained in shift against 2 in func
+  (the scan inputs behind the gates, the SRAM write data and the scan
+  outputs). Shift slack here covers only the registers in front of the gates.
 - The top's port budgets count from the register nearest the mean clock
   arrival of the session. A flat session takes that mean over the banks' flops
   too, so its port paths are measured against another reference than the
@@ -156,10 +161,8 @@ Bad inputs
 ----------
 
 Every check was run on the input in ``tests/cases/`` named after it by
-``make checks-cases``, and failed. The run was
-``CHECKS_BUILD=build/checks/standin_route/run TOP_OUT=build/checks/standin_route/vma
-bash checks/run_cases.sh``, on the bank's sign-off run and a top stand-in
-after global routing with placement estimates, before the renaming above.
+``make checks-cases`` (``checks/run_cases.sh``), and failed. The run read the
+same sign-off outputs as the results below.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +173,11 @@ after global routing with placement estimates, before the renaming above.
    * - ``flat_timing``
      - ``CHECK_SDC=tests/cases/flat_timing.sdc``, a setup uncertainty of one
        period on ``clk``
-     - ``FAIL func/SS setup -905.7 ps`` (+9.3 ps with the committed SDC on the
-       same inputs)
+     - ``FAIL func/SS setup -917.5 ps`` (-2.5 ps with the committed SDC)
    * - ``insertion_delay``
      - ``CHECK_SDC=tests/cases/insertion_delay.sdc``, ``clk_reg`` held at 0
-     - ``FAIL 122 sinks without arrival`` (all 122 reached with the committed
-       SDC)
+     - ``FAIL 122 sinks without arrival`` and ``FAIL clk_reg reaches none of
+       the sinks`` (all 122 reached with the committed SDC)
    * - ``scan_shift``
      - ``tests/cases/scan_shift.py --fault``, the middle flop's SE tied low
      - ``FAIL vma_bank scan_in to scan_out, 1625 flops, inverted, first known
@@ -197,9 +199,58 @@ after global routing with placement estimates, before the renaming above.
      - ``FAIL VDD 3.10% (bank 0.80%, top 2.30%), limit 3%``
    * - ``clock_slew``
      - ``TOP_SDC=tests/cases/clock_slew.sdc``, a 5 ps clock-path limit
-     - ``FAIL vma/func/SS 23353 pins, worst 141.1 ps ... 23225 over``
+     - ``FAIL vma/func/SS 23353 pins, worst 202.3 ps ... 23225 over``
 
 Latest results
 --------------
 
-RESULTS_PLACEHOLDER
+The top was read from its sign-off run (``build/signoff/vma``, verdict FAIL).
+The bank's own run folder was empty when the checks ran, because a rerun had
+cleared it, so the bank came from a partial sign-off run of our own,
+``signoff run signoff/vma_bank.toml --only ir,parasitics --out
+build/checks/signoff_vma_bank``. Its ``final.v`` is the same file as
+``build/vma_bank/views/vma_bank.v``. The checks ran as
+``BANK_OUT=build/checks/signoff_vma_bank bash checks/run_checks.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - result
+   * - ``flat_timing``
+     - fail: setup -2.5 ps (func/SS), hold -23.8 ps (func/SS), -38.4 ps
+       (func/FF), -22.5 ps (shift/SS) and -9.1 ps (shift/FF), every driver
+       annotated
+   * - ``insertion_delay``
+     - pass: 528.1 ps from ``clk`` (limit 595) at a bank flop, 363.5 ps from
+       ``clk_reg`` (limit 714), all 15,889 sinks reached
+   * - ``scan_shift``
+     - pass: the bank's chain of 1,625 flops, equal to the layout's order, and
+       the top's eight chains of 1,984 to 1,987 flops
+   * - ``four_state``
+     - pass: RTL and final netlists of both levels, 8 bank and 16 top control
+       outputs, no unknown sample
+   * - ``slvt_share``
+     - pass: bank 0.6% (50 of 8,404 cells), top 4.0% (514 of 12,716)
+   * - ``floorplan_figures``
+     - fail, pending: aspect 1.39:1 (31% from 2:1). Channels 11.976 um and
+       utilization 52.8% pass.
+   * - ``ir_drop_total``
+     - fail: VSS 10.30% (bank 0.14%, top 10.15%). VDD 1.89% passes.
+   * - ``clock_slew``
+     - not applicable, no SDC sets ``set_max_transition -clock_path``
+
+The failures of the flat run are these.
+
+- The worst hold, -38.4 ps at FF in func mode, is from ``rst_reg_sync``
+  (clocked by ``clk_reg``) into ``u_bank0/scan_in`` and the bank's first scan
+  flop. The top's own sign-off reports the same path at -35.7 ps.
+- In shift mode the worst hold at FF, -9.1 ps, is inside the top, from
+  ``u_egress_r.column_data[0][116]`` to ``u_egress_r.centre_data[116]``, and
+  the same path misses by as much in func mode.
+- The setup miss, -2.5 ps at SS, is from the port ``ing_valid`` to the enable
+  of ``u_ingress.u_icg_head``, and the hold misses at SS end at ``eyr_data``
+  outputs. All are port paths. The flat session took its port reference at a
+  mean ``clk`` arrival of 460.5 ps at SS, where the top's sign-off measures
+  363.1 ps, so these figures are not those of the top's own sign-off (see
+  Limits).
