@@ -4,8 +4,7 @@ Nantes-VMA design review
 The plan was reviewed by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the budgets. Each row gives the failing
 case, its severity, what was done and what shows it. A second review of the
-plan added rows S1 to S4. "Open" in the last column means that the test or run
-named there has not been run yet.
+plan added rows S1 to S4.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +89,8 @@ named there has not been run yet.
      - moderate
      - Plan 300 + 200 + 25 = 525 ps, 551 ps derated, and measure at SS with the
        derate and the port driver.
-     - insertion-delay script on the final layout, flat across both levels
-       (open)
+     - our insertion-delay script on the routed layouts, flat across both
+       levels at SS: 528.1 ps from ``clk``, 363.5 ps from ``clk_reg``
    * - R9
      - Sizing the bank at 53% before the scan-flop swap puts it at 56% after the
        swap, before any repair.
@@ -123,14 +122,16 @@ named there has not been run yet.
        to the uncertainty of ``clk`` to ``clk_reg`` paths (58 ps setup, 38 ps
        hold), since the sign-off tool refuses a source latency on a generated
        clock.
-     - sign-off timing of ``clk`` to ``clk_reg`` paths in both corners (open)
+     - sign-off timing of the routed top at SS, TT and FF, where no
+       ``clk`` to ``clk_reg`` path misses
    * - S3
      - The top's drop check has no load for the eight banks, so it can meet 2%
        with its own cells alone.
      - moderate
-     - Each bank counts at the top with its own run's measured power, which
-       includes its SRAM's 3 mW.
-     - sign-off drop check of ``vma`` (open)
+     - Each bank counts at the top with its own run's measured power, 9.01 mW
+       with its SRAM's 3 mW, set in the top's configuration.
+     - sign-off drop check of ``vma``, which now misses on VSS (10.15%, listed
+       as pending)
    * - S4
      - The floorplan study could pick an SRAM turned by a quarter, which a FinFET
        process can't build, and DRC on an abstract would not see it.

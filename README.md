@@ -9,53 +9,57 @@ block is built in ASAP7 for 1.06 GHz (0.943 ns) at SS, 0.63 V and 100 C, as
 eight hardened copies of `vma_bank` (each with one 256x128 SRAM) under the top
 level `vma`.
 
-![vma placed](runs/top_placed.png)
+![vma routed](runs/top_routed.png)
 
-The top level after placement: two rows of four banks, the south row mirrored,
+The routed top level: two rows of four banks, the south row mirrored,
 the spine between them, the sequencers and return trees in the north and south
 strips, and ingress, matcher and registers in the west column.
 
 ## Targets and results
 
-Figures from runs of commit `b5e4992` unless a row says otherwise. The SRAM has
-a typical timing view only, so every timing figure that rests on it is an
-estimate.
+Figures come from the runs named in each row, on the RTL of commit `aba4953`
+with the testbench of `c3e83fc`. The SRAM has a typical timing view only, so
+every timing figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| latency, idle block | at most 12 cycles | 10 cycles | testbench `idle` (`signoff run --only bench`) |
+| latency, idle block | at most 12 cycles | 10 cycles | testbench `idle` |
 | left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
 | right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
-| placed setup slack at SS, `vma_bank` | no worse than -47 ps (5% of 943 ps) | +109.6 ps, ideal clocks | `make bank-place`, [runs/bank_placement.rst](runs/bank_placement.rst) |
-| placed setup slack at SS, `vma` | no worse than -47 ps | +30.9 ps, ideal clocks, bank views before the bank's clock tree | `make top-place`, [runs/top_placement.rst](runs/top_placement.rst) |
-| cells as placed | about 190,000 | 81,235 (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
-| synthesized cells, `vma_bank` | at most 1.5 x 44,000 | 6,449 and the SRAM | [runs/synthesis.rst](runs/synthesis.rst) |
-| synthesized cells, `vma` | at most 1.5 x 28,000 | 8,436 and 8 banks | [runs/synthesis.rst](runs/synthesis.rst) |
+| placed setup slack at SS | no worse than -47 ps at each level | +109.6 ps (bank), +30.9 ps (top), ideal clocks | [runs/bank_placement.rst](runs/bank_placement.rst), [runs/top_placement.rst](runs/top_placement.rst) |
+| sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS: setup +53.4 ps, hold +6.8 ps, drop 0.143% | `signoff run signoff/vma_bank.toml --record`, [runs/bank_back_end.rst](runs/bank_back_end.rst) |
+| sign-off, `vma` | SIGNOFF PASS | SIGNOFF FAIL: gatesim, equiv, rtl, ir, slack, clocks, electrical, levels, record | `signoff run signoff/vma.toml` on commit `bd0f205`'s layout, [runs/top_back_end.rst](runs/top_back_end.rst) |
+| flat timing across both levels | no negative slack | setup -2.5 ps, hold -38.4 ps | `make signoff-checks` (`flat_timing`), [doc/signoff.rst](doc/signoff.rst) |
+| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 528.1 ps (363.5 ps) | `make signoff-checks` (`insertion_delay`) |
+| static IR drop, both levels | at most 3% per rail | VSS 10.30%, VDD 1.89% | `make signoff-checks` (`ir_drop_total`) |
+| SLVT share | at most 28% at each level | 0.6% (bank), 4.0% (top) | `make signoff-checks` (`slvt_share`) |
+| scan shift through every chain | every chain shifts | 1 chain in the bank, 8 at the top, all pass | `make signoff-checks` (`scan_shift`) |
+| cells as placed | about 190,000 | 81,235 at placement (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
 | bank starting utilization | 53% | 52.8% | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
-| channels between banks | at most 12 um | 11.976 um | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| channels between banks | at most 12 um | 11.976 um | `floorplan_figures` |
 | die aspect | about 2:1, wide east-west | 1.39:1, a miss | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
-| SLVT share | at most 28% at each level | 0% at placement | `make bank-place`, `make top-place` |
 | mutants caught | 26 of 30 and 14 of 20 | 29 and 18 (`vma`), 28 and 18 (`vma_bank`) | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | 99.59% and 99.42% | `signoff run --only coverage` |
-| insertion delay | at most 595 ps (714 ps from `clk_reg`) | not measured yet | |
-| static IR drop | at most 3% per rail (1% bank, 2% top) | 0.143% in the bank; the top not measured yet | bank sign-off run |
-| sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS (setup +53.4 ps, hold +6.8 ps) | `signoff run signoff/vma_bank.toml --record` at commit `6aec24e`, [runs/bank_back_end.rst](runs/bank_back_end.rst) |
-| sign-off, `vma` | SIGNOFF PASS | not run in full yet | |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the protocol models and
-the flow through placement at both levels have landed, and CI runs
-`signoff run --only lock,design,bench,mutants` at both levels (with coverage at
-the top), the flow through global placement of the bank, the floorplan check
-and `signoff run --early` at both levels. Clock trees, routing, GDS and a full
-sign-off run of each level are the next work, and the open items stand in
-[signoff/pending](signoff/pending). The die aspect misses 2:1, because a bank
-at 53% is narrower than its SRAM is tall and the SRAM can't be turned by a
-quarter. The RTL is not frozen yet.
+The design is not signed off. The bank partition passes sign-off in full, and
+the top level has been routed to GDS and run through sign-off once, with the
+misses listed in [signoff/pending](signoff/pending): the top's gate-level runs
+fail at time zero on assertions in the bank's RTL that judge the random start
+state, the top's VSS drop is 10% against 2%, a few hold, setup, slew and
+clock-slew items remain on the scan and reset paths, and equivalence does not
+yet accept the stitched bank scan inputs. The die aspect misses 2:1, because a
+bank at 53% is narrower than its SRAM is tall and the SRAM can't be turned by a
+quarter. The RTL is not frozen, because the gate-level finding above calls for
+an RTL change first.
 
-The sign-off command is the only judge of sign-off. Where this README or the
-run records give a figure of our own, it is marked as such.
+CI runs `make test`: `signoff run --only lock,design,bench,mutants` at both
+levels (with coverage and goals at the top), the flow through global placement
+of the bank with its constraint, macro and supply checks, the floorplan check,
+and `signoff run --early` at both levels. `make signoff` rebuilds every level
+to GDS, runs the sign-off command at both levels and then our own checks; it
+takes hours and runs outside CI.
 
 ## Layout of the repository
 
@@ -88,6 +92,8 @@ files at `$FLOW_HOME/platforms/asap7`, which the flow reads where they lie.
 | `make ci-flow` | the bank through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make model` | both protocol models, outside CI |
+| `make bank-final bank-views`, `make top-final` | each level to GDS, and the bank's hand-off views (LEF, Liberty, netlist, SPEF and SDC) |
+| `make signoff` | every level to GDS, the sign-off command at both levels, then `make signoff-checks` |
 
 `build/` is a scratch folder. It can be a link to a cache outside the checkout,
 and every stage is redone when the content of its inputs changes.
