@@ -28,3 +28,9 @@ top final views,vma,clock tree and repair,9.3,0,9.8,not run,not run,2065.4,own b
 top final views,vma,global route,4.4,0,8.2,0,not run,2083.9,253 hold buffers
 top final views,vma,detailed route,11.5,0,-42.9,0,0,2083.9,extracted; routed trunk 78 ps early against the banks
 top final views,vma,ECO swaps,18.7,0,-16.1,0,0,2083.9,13 trunk buffers RVT and 459 tree buffers SLVT
+top sign-off,vma,sign-off,-22.5,-22.5,-35.7,0,0,1909.9,SIGNOFF FAIL: slack electrical clocks equiv rtl gatesim ir levels record
+top trunk nets renamed,vma,global route,4.4,0,8.2,0,not run,2083.9,build/topdev/c; tree nets no longer share their buffers' names
+top trunk nets renamed,vma,detailed route,11.5,0,-12.9,0,0,2083.9,extracted without STA-1652; banks 448.6 ps against interface registers 456.5 ps; no swap
+top route hold margin 30,vma,global route,5.1,0,14.1,0,not run,2461.0,build/topdev/hold; 5173 cells added by repair; RSZ-0064 at 14.1 ps
+top route hold margin 30,vma,routed and filled,13.5,0,3.2,0,0,2461.0,extracted; no swap after the undo rule (gap 9.0 ps)
+top route hold margin 30 sign-off,vma,sign-off,13.5,0,3.2,0,0,2287,SIGNOFF FAIL on stale pending rows for slack and levels; open: gatesim equiv rtl ir clocks electrical record

@@ -96,9 +96,13 @@ cut the spread of the free registers from 96 to 80 ps at SS.
      - 438.1
      - 439.5
 
-The estimate before routing takes every clock wire at M5's resistance, and
-the long trunk wires were routed higher. After routing the extracted trunk
-reached the banks 78 ps earlier than the tree had been balanced for:
+After routing, the extracted trunk seemed to reach the banks 78 ps earlier
+than the tree had been balanced for. The later diagnosis in the record on the
+top's clock trunk in the extracted parasitics shows that this was a fault in
+reading the SPEF, not in the trunk: the clock stage had named its nets after
+their buffers, and the readers dropped those nets' wires. The ECO below
+therefore made the trunk slow against a real arrival, which is what the
+first sign-off run of the top then saw as hold and setup misses:
 
 .. code-block:: text
 
@@ -182,6 +186,85 @@ over one pair. The array has 13 columns 21.6 um apart and 5 rows 43.2 um
 apart, with the rails alternating by column (35 VDD and 30 VSS bumps), and
 each bump feeds its strap at three points. These are the ``power.sources``
 of the sign-off configuration.
+
+Sign-off
+--------
+
+We ran ``signoff run signoff/vma.toml -j 8 --out build/signoff/vma`` three
+times on the final top. The first run found two faults of the flow, both
+fixed before the next:
+
+- The clock stage named each new net after its buffer, and Yosys refused
+  the netlist (``Cannot add cell `\clk_delay_registers_0' because a signal
+  with the same name was already created``), so gatesim, power and ir could
+  not run. New nets now take the suffix ``_net``, and the final stage renames
+  any net that still shares a cell's name.
+- routing reported 10,808 Min_Area and 963 Corner_Spacing markers on M2 and
+  M3, where the router had reported none. The ECO stage had extracted the
+  routed database and then written it, which drops the router's patches.
+  It now writes its swaps to a script that the final stage applies to the
+  routed database as the router left it, and routing then passed (5 of 5).
+
+The second run had two equivalence entries of ours refused (``[[inserted]]
+ports: u_bank*/scan_in matches no port of the final netlist``), which were
+taken out again. The first run also showed that the banks' power was not counted (``the
+power of vma_bank is only what Liberty and power.macro_mw state``), so
+``power.macro_mw.vma_bank`` is now set to the bank's measured 9.01 mW, and
+power and ir were run again alone into ``build/topdev/so_ir``. Figures of the last runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, design, placement, crossings, parasitics,
+       corners, bench, grid, constrained, exceptions, sdc, macros, coverage,
+       routing, power, lvs, mutants
+     - pass
+   * - slack
+     - fail: ``scan_out[7]`` output setup -22.5 ps in func at SS (from
+       ``u_bank7/scan_out`` across the die), hold -9.4 / -28.8 / -35.7 ps at
+       SS / TT / FF on ``rst_reg_sync`` to ``u_bank0/scan_in``, 14 endpoints
+       at FF, 112 ps in all
+   * - electrical
+     - fail: 35 pins over the 320 ps slew limit at SS, worst ``_07872_/Y``
+       414 ps
+   * - clocks
+     - fail: one clock pin at 96.8 ps of slew at TT (limit 60),
+       ``u_egress_r.column_data[0][6]``
+   * - equiv
+     - fail: the 8 bank ``scan_in`` pins differ from the synthesized netlist,
+       since the chains now reach them through the top's flops
+   * - rtl and gatesim
+     - fail: 1,002 of 2,814 registers and ``eyr_link_ready`` differ from the
+       RTL, and the synthesized netlist already fails the bench
+       (``a_granted_beat_staged`` in bank 1). The layout matches the
+       synthesized netlist apart from the chains, so this lies in the top's
+       synthesis, not in the back end.
+   * - ir, the top's 13.9 mW only
+     - fail: VSS 10.15% (71.1 mV at ``place1329``, 116.07 / 97.74 um), VDD
+       1.76%
+   * - ir, with each bank at 9.01 mW (86.0 mW in all)
+     - fail: VSS 10.89% (76.2 mV at ``place1329``), VDD 2.63% (18.4 mV at
+       ``place1304``, 113.27 / 98.01 um)
+   * - drc
+     - pass, 0 markers outside the stock rules, on 122 of the die's 609
+       windows (922 s)
+   * - levels
+     - fail: no run of the bank's own has judged its GDS (the bank's sign-off
+       folder was being run again at the time)
+   * - record
+     - error: ``runs/signoff.csv`` has no row for ``vma``
+
+The clock figures of the top's own registers are 363 ps of latency, 99 ps of
+skew and 41.8 ps of port skew. Setup slack is -22.5 ps at SS (the
+``scan_out[7]`` path alone), +142.0 ps at TT and +240.4 ps at FF in func.
+
+Both worst drops lie on the row just above a south bank's halo, where a
+cell's rails are fed from far away. We take the cause to be missing M2 to M5
+vias over that row, since the core's M5 straps stop at the bank's keep-out,
+but this was not checked. With the banks counted, the mean drop is 8.0 mV on VDD and 8.1 mV on VSS
+(1.2% of 0.7 V), so the array itself is not what fails.
 
 Not covered
 -----------

@@ -32,9 +32,11 @@ lib = { slow = "build/vma_bank/views/vma_bank_slow.lib", fast = "build/vma_bank/
 # The bump array of the integration notes: 13 columns 21.6 um apart, one over
 # each M9 pair, with the rails alternating by column, and 5 rows 43.2 um
 # apart. Each 12 um bump feeds its rail's strap at three points under the
-# pad. Every bank counts with the power of its own sign-off run, which holds
-# its SRAM's 3 mW.
+# pad. Each bank counts with the power of its own sign-off run, 9.01 mW with
+# its SRAM included, set here because sign-off otherwise takes only what the
+# bank's Liberty states.
 [power]
+macro_mw.vma_bank = 9.01
 sources.VDD = [
   ["M9", 14.26, 12.74], ["M9", 14.26, 16.74], ["M9", 14.26, 20.74], ["M9", 14.26, 55.94], ["M9", 14.26, 59.94],
   ["M9", 14.26, 63.94], ["M9", 14.26, 99.14], ["M9", 14.26, 103.14], ["M9", 14.26, 107.14], ["M9", 14.26, 142.34],

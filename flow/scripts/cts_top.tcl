@@ -160,7 +160,6 @@ estimate_parasitics -placement
 # plus the gate's own branch meets the mean of the free registers, weighed
 # against the distance to that net's driver.
 set free_mean [mean_arrival $free_flops]
-set old_drivers {}
 foreach gate $clock_gates {
   set name [$gate getName]
   set clock_pin [$gate findITerm CLK]
@@ -180,7 +179,6 @@ foreach gate $clock_gates {
       set best_cost $cost
     }
   }
-  lappend old_drivers [[$clock_pin getNet] getName]
   $clock_pin disconnect
   $clock_pin connect $best
   puts [format "cts: %s moves to %s, branch %.1f ps, wanted %.1f ps" $name [$best getName] $branch $wanted]

@@ -91,23 +91,34 @@ foreach inst [$block getInsts] {
 # patches (min-area and corner fills) from this session's copy.
 set swaps {}
 set channel [open $build_dir/5_3_eco.tcl w]
+# A swap moves the whole trunk or tree at once, so one that would leave
+# the gap wider than before is undone.
 proc record_swaps {insts flavour} {
   global channel
+  set old_gap [gap]
+  set changed {}
   foreach inst $insts {
-    set before [[$inst getMaster] getName]
+    set before [$inst getMaster]
     swap_flavour $inst $flavour
-    set after [[$inst getMaster] getName]
-    if {$after ne $before} {
-      puts $channel "\[\$block findInst [list [$inst getName]]\] swapMaster \[\[ord::get_db\] findMaster $after\]"
-    }
+    if {[$inst getMaster] ne $before} { lappend changed [list $inst $before] }
   }
+  if {abs([gap]) >= abs($old_gap)} {
+    foreach pair $changed {
+      lassign $pair inst master
+      $inst swapMaster $master
+    }
+    return 0
+  }
+  foreach pair $changed {
+    set inst [lindex $pair 0]
+    puts $channel "\[\$block findInst [list [$inst getName]]\] swapMaster \[\[ord::get_db\] findMaster [[$inst getMaster] getName]\]"
+  }
+  return 1
 }
-if {[gap] > $clock_balance_ps} {
-  record_swaps $trunk R
+if {[gap] > $clock_balance_ps && [record_swaps $trunk R]} {
   lappend swaps "[llength $trunk] trunk buffers to RVT"
 }
-if {[gap] > $clock_balance_ps} {
-  record_swaps $registers SL
+if {[gap] > $clock_balance_ps && [record_swaps $registers SL]} {
   lappend swaps "[llength $registers] register-tree buffers to SLVT"
 }
 close $channel
