@@ -28,10 +28,10 @@ every timing figure that rests on it is an estimate.
 | right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
 | placed setup slack at SS | no worse than -47 ps at each level | +109.6 ps (bank), +30.9 ps (top), ideal clocks | [runs/bank_placement.rst](runs/bank_placement.rst), [runs/top_placement.rst](runs/top_placement.rst) |
 | sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS: setup +53.4 ps, hold +6.8 ps, drop 0.143% | `signoff run signoff/vma_bank.toml --record`, [runs/bank_back_end.rst](runs/bank_back_end.rst) |
-| sign-off, `vma` | SIGNOFF PASS | SIGNOFF FAIL: gatesim, equiv, rtl, ir, slack, clocks, electrical, levels, record | `signoff run signoff/vma.toml` on commit `bd0f205`'s layout, [runs/top_back_end.rst](runs/top_back_end.rst) |
-| flat timing across both levels | no negative slack | setup -2.5 ps, hold -38.4 ps | `make signoff-checks` (`flat_timing`), [doc/signoff.rst](doc/signoff.rst) |
+| sign-off, `vma` | SIGNOFF PASS | SIGNOFF FAIL: every path met (setup +13.5 ps, hold +3.2 ps, DRC and LVS pass); open: gatesim, equiv, rtl, ir, clocks, electrical, record | `signoff run signoff/vma.toml -D top_build=build/topdev/hold` on a build by the flow of commit `a2af80a`, [runs/top_trunk_parasitics.rst](runs/top_trunk_parasitics.rst) |
+| flat timing across both levels | no negative slack | setup -2.5 ps, hold -38.4 ps on the first routed top; not rerun on the second | `make signoff-checks` (`flat_timing`), [doc/signoff.rst](doc/signoff.rst) |
 | insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 528.1 ps (363.5 ps) | `make signoff-checks` (`insertion_delay`) |
-| static IR drop, both levels | at most 3% per rail | VSS 10.30%, VDD 1.89% | `make signoff-checks` (`ir_drop_total`) |
+| static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.143%; top VSS 10.57%, VDD 2.60%; both levels together VSS 10.30% on the first routed top | bank and top sign-off runs, `ir_drop_total` |
 | SLVT share | at most 28% at each level | 0.6% (bank), 4.0% (top) | `make signoff-checks` (`slvt_share`) |
 | scan shift through every chain | every chain shifts | 1 chain in the bank, 8 at the top, all pass | `make signoff-checks` (`scan_shift`) |
 | cells as placed | about 190,000 | 81,235 at placement (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
@@ -44,12 +44,14 @@ every timing figure that rests on it is an estimate.
 ## Status
 
 The design is not signed off. The bank partition passes sign-off in full, and
-the top level has been routed to GDS and run through sign-off once, with the
-misses listed in [signoff/pending](signoff/pending): the top's gate-level runs
-fail at time zero on assertions in the bank's RTL that judge the random start
-state, the top's VSS drop is 10% against 2%, a few hold, setup, slew and
-clock-slew items remain on the scan and reset paths, and equivalence does not
-yet accept the stitched bank scan inputs. The die aspect misses 2:1, because a
+the top level has been routed to GDS and run through sign-off twice. In the
+second run every path meets timing, and the misses listed in
+[signoff/pending](signoff/pending) remain: the top's gate-level runs fail at
+time zero on assertions in the bank's RTL that judge the random start state,
+the top's VSS drop is 10.6% against 2%, one clock pin's slew and one port's
+skew are over, 39 pins miss the slew limit, and equivalence does not yet accept
+the stitched bank scan inputs. The second top build lies in a trial folder;
+`build/vma` in the build cache is still the first one. The die aspect misses 2:1, because a
 bank at 53% is narrower than its SRAM is tall and the SRAM can't be turned by a
 quarter. The RTL is not frozen, because the gate-level finding above calls for
 an RTL change first.
