@@ -81,3 +81,7 @@ min = 1000
 [[goal]]
 figure = "bench_right_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 58938
