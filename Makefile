@@ -9,6 +9,8 @@ include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
 include model/model.mk
+include eco/eco.mk
+include eco/kill_top.mk
 
 .PHONY: all test signoff signoff-function
 

@@ -30,18 +30,21 @@ for mode in func shift; do
     log=$out/${mode}_$corner.log
     line=$(grep -E "^flat: $mode/$corner setup " "$log")
     annotation=$(grep -E "^flat: $mode/$corner annotation " "$log")
-    if [ -z "$line" ] || [ -z "$annotation" ]; then
+    clocking=$(grep -E "^flat: $mode/$corner endpoints " "$log")
+    if [ -z "$line" ] || [ -z "$annotation" ] || [ -z "$clocking" ]; then
       echo "$CHECK: FAIL $mode/$corner did not finish: $(grep -E '^Error|^error' "$log" | head -1) (see $log)"
       failed=1
       continue
     fi
     read -r setup hold <<<"$(sed -E 's/.* setup (\S+) ps hold (\S+) ps/\1 \2/' <<<"$line")"
     read -r loaded partial <<<"$(sed -E 's/.* annotation ([0-9]+) loaded .*, ([0-9]+) partly .*/\1 \2/' <<<"$annotation")"
+    read -r clocked total unclocked <<<"$(sed -E 's/.* endpoints ([0-9]+) of ([0-9]+) .*, ([0-9]+) not/\1 \2 \3/' <<<"$clocking")"
     verdict=PASS
+    if [ "$unclocked" != 0 ] || [ "$total" = 0 ]; then verdict=FAIL; fi
     if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then verdict=FAIL; fi
     if [ "$loaded" != 0 ] || [ "$partial" != 0 ]; then verdict=FAIL; fi
     [ $verdict = FAIL ] && failed=1
-    echo "$CHECK: $verdict $mode/$corner setup $setup ps, hold $hold ps, $loaded drivers unannotated, $partial partly"
+    echo "$CHECK: $verdict $mode/$corner setup $setup ps, hold $hold ps, $clocked of $total flops and SRAMs timed, $loaded drivers unannotated, $partial partly"
     if [ -z "$worst_setup" ] || awk -v a="$setup" -v b="${worst_setup%% *}" 'BEGIN { exit !(a < b) }'; then
       worst_setup="$setup ps ($mode/$corner)"
     fi

@@ -3,6 +3,47 @@ source checks/flat_load.tcl
 set mode $::env(SIGNOFF_MODE)
 set label "$mode/[string toupper $corner]"
 
+# SHIFT THROUGH THE CLOCK GATES
+# With scan_en held at 1 on its port, the value reaches every clock gate's SE
+# pin, and OpenSTA then passes no clock edge through the gate, so every
+# register behind it would go untimed. The shift session holds the scan
+# flops' SE pins at 1 instead and leaves the gates' SE pins free, so the gates
+# pass the clock as they do in functional mode.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
+# TIMED ENDPOINTS
+# A flop counts as timed when its D or SI pin has a setup slack, and an SRAM
+# when its address pins have one. Every flop and SRAM must be timed in both
+# modes.
+proc timed {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
+}
+set endpoints 0
+set untimed {}
+foreach flop $scan_flops {
+  incr endpoints
+  set found 0
+  foreach pin [get_pins -of_objects $flop -filter "lib_pin_name == D || lib_pin_name == SI"] {
+    if {[timed $pin]} { set found 1 }
+  }
+  if {!$found} { lappend untimed [get_full_name $flop] }
+}
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+  incr endpoints
+  set found 0
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[timed $pin]} { set found 1 }
+  }
+  if {!$found} { lappend untimed [get_full_name $sram] }
+}
+puts "flat: $label endpoints [expr {$endpoints - [llength $untimed]}] of $endpoints flops and SRAMs timed, [llength $untimed] not"
+foreach name [lrange $untimed 0 19] { puts "flat: untimed $name" }
+
 # ANNOTATION
 # Every driver with a load must carry extracted parasitics. Unread inputs
 # (the low AXI address bits) have none.

@@ -4,7 +4,8 @@ Nantes-VMA design review
 The plan was reviewed by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the budgets. Each row gives the failing
 case, its severity, what was done and what shows it. A second review of the
-plan added rows S1 to S4.
+plan added rows S1 to S4, and a review of the late kill, given only the
+requirements, the plan and the change, added rows K1 to K6.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,53 @@ plan added rows S1 to S4.
      - Only R0, R180, MX and MY are allowed for the SRAM. The die's aspect comes
        from the bank's shape and arrangement.
      - floorplan check script in CI
+   * - K1
+     - The geometry engine kills a barrier's end beat. Both eyes get it
+       flagged, a raster core that drops flagged packets returns no token, the
+       barrier never retires and both eyes stop at it with no error shown.
+     - moderate
+     - The interface note makes it a rule that a barrier is never killed, and
+       says what a kill on a barrier would do. The bank does not mask it, since
+       the requirements give the kill for primitives only.
+     - testbench run ``kill_barrier`` (kills on both sides of a barrier)
+   * - K2
+     - The frozen top held ``po_rsvd`` and ``pi_rsvd`` at 0 by case analysis and
+       the frozen bank's view had no check on ``wr_rsvd``, so these paths had no
+       hold repair, while the data bits beside them needed delay cells.
+     - moderate
+     - The ECO'd bank's views carry the new arcs, the top's constraints lose the
+       case analysis, and a top ECO on its routed database adds delay cells on
+       the reserved-bit paths that miss hold.
+     - sign-off of ``vma_eco`` and flat timing across the ECO'd levels
+   * - K3
+     - The change places all new cells near the stagings, but three of them are
+       port registers, which the plan keeps at their pins, and the new clock
+       sinks could upset insertion and port skew.
+     - minor
+     - The port registers are placed beside their pins and the new flops hang
+       on the nearest clock leaves. Insertion and port skew are measured again
+       on the ECO'd levels.
+     - sign-off of ``vma_bank_eco`` (port budgets, clock checks) and the
+       insertion-delay script on the ECO'd top
+   * - K4
+     - The specification said that a slot's previous occupant was 128 packets
+       earlier and that one eye could lag by 128 packets. Slots repeat every
+       128 x NUM_BANKS packets, so a bench built from the text would flag a
+       correct block.
+     - minor
+     - Both sentences now count 128 packets of one bank.
+     - interface note, ingress and late kill sections
+   * - K5
+     - The plan's bank size and starting utilization did not say how the kill
+       logic fits in them.
+     - minor
+     - The ECO run record gives the frozen and the ECO'd bank's cell count and
+       utilization separately.
+     - run record of the ECO
+   * - K6
+     - The specification gave no outcome for a read of one slot's kill in the
+       cycle in which another slot's kill is written.
+     - minor
+     - A row in the interface note's late kill table: both take effect, and one
+       slot is never read and written in one cycle.
+     - testbench runs ``random`` and ``workload`` with random kills

@@ -80,7 +80,8 @@ Top-level ports
      - in
      - 1
      - ``clk``
-     - reserved, drive 0
+     - late kill, high on the end beat of a primitive to be dropped, low on
+       headers
    * - ``eyl_valid``
      - out
      - 1
@@ -100,7 +101,7 @@ Top-level ports
      - out
      - 1
      - ``clk``
-     - reserved, reads 0
+     - late kill, high with ``eyl_last`` on the end beat of a killed packet
    * - ``eyl_link_ready``
      - out
      - 1
@@ -167,10 +168,10 @@ Ingress
 -------
 
 A beat is accepted in every cycle in which ``ing_valid`` and ``ing_ready`` are
-both high. Once ``ing_valid`` is raised it must stay high, with ``ing_data``
-unchanged, until the beat is accepted. Beats alternate header and end beat,
-starting with a header after every core reset, and the geometry engine may pause
-for any number of cycles between any two beats, also inside a packet.
+both high. Once ``ing_valid`` is raised it must stay high, with ``ing_data`` and
+``ing_rsvd`` unchanged, until the beat is accepted. Beats alternate header and
+end beat, starting with a header after every core reset, and the geometry engine
+may pause for any number of cycles between any two beats, also inside a packet.
 
 ``ing_ready`` comes from a register. It falls within 6 cycles after ``rst_n``
 falls at the port, so it is low when a core reset of the minimum length ends,
@@ -178,7 +179,8 @@ and it rises between 5 and 8 cycles after ``rst_n`` rises. It falls when the ski
 beat that could not move on, which happens in two cases:
 
 - the next header's bank has no free entry, because both eyes have not yet taken
-  the packet that held it 128 packets earlier;
+  the packet that held it 128 packets of that bank earlier (128 x NUM_BANKS
+  packets of the stream);
 - four barriers are outstanding and the next beat is a header. Ingress therefore
   always accepts a barrier's end beat.
 
@@ -258,6 +260,72 @@ Every beat is delivered with the epoch of its packet. A bank that delivers a
 beat whose packet's epoch differs from the released epoch (the retired barrier
 count modulo 8) sets the barrier-order error. This never happens in a correct
 block, since the limit holds every eye back.
+
+Late kill
+~~~~~~~~~
+
+The geometry engine can find a primitive degenerate after its header has left.
+A packet can't be recalled once its header is on the way, so the kill is
+carried on the end beat and the raster core drops the packet, as in
+"Cut-Through FIFO: Start Thresholds, Underrun and Late Errors (FIFO Series,
+Part 14)", section "Corner cases: underrun and late errors". The late kill is
+added to the frozen design by an ECO on the bank partition. Before it,
+``ing_rsvd`` was ignored and ``eyl_rsvd`` and ``eyr_rsvd`` read 0.
+
+- ``ing_rsvd`` is sampled with every accepted beat and travels with it. On an
+  end beat, high means kill. On a header it has no effect and is never shown
+  on the links, and the geometry engine should drive it low there.
+- ``eyl_rsvd`` is high only on the end beat of a killed packet, in the same
+  cycle as that beat's ``eyl_valid`` and ``eyl_last``. It is low on every
+  header, on every end beat that was not killed, in cycles with ``eyl_valid``
+  low and during a core reset. ``eyr_rsvd`` is the same for the right eye.
+- Apart from the flag, a killed packet is handled like any other. Both beats go
+  to both eyes in stream order with the normal timing, each spends a credit,
+  and the entry is freed as usual. ``PACKETS``, ``LEFT_BEATS`` and
+  ``RIGHT_BEATS`` count it, and no register counts kills. Latency, throughput
+  and the credit round trip are unchanged.
+- The geometry engine must not kill a barrier. The block does not check the
+  packet type, so a kill on a barrier's end beat would be flagged like any
+  other, and the barrier would retire only if both raster cores still returned
+  its token. A raster core that drops a flagged barrier without a token holds
+  both eyes at that barrier for good.
+
+The table gives the outcome where a kill meets another event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - the killed end beat bypasses into a staging that has caught up and is
+       granted in the first cycle that the grant rule allows
+     - Flagged. The kill is stored in the cycle of the end beat's SRAM write
+       and read when the beat is driven.
+   * - a refill read lands in the staging in the cycle in which a killed end
+       beat is written
+     - The read word is staged and the kill is stored. Each end beat is
+       flagged from its slot's kill when it is driven.
+   * - one eye is behind the other by up to 128 packets of each bank
+     - The kill stays with the slot until both eyes have been sent the end
+       beat, so both see the flag.
+   * - the geometry engine pauses between the header and the killed end beat
+     - The header may already have reached both eyes. The end beat carries the
+       flag when it comes.
+   * - a killed primitive just before or after a barrier
+     - The primitive's end beat is flagged. The barrier's beats are not, and it
+       counts and retires as usual.
+   * - a core reset between the header and the killed end beat
+     - The reset drops the partial packet, and the geometry engine restarts at a
+       header. A kill left in a slot is never shown, since the next packet in
+       that slot stores its kill with its end beat before either eye can be
+       sent that beat.
+   * - a register reset alone
+     - No effect on kills.
+   * - a port reads one slot's kill in the cycle in which another slot's kill
+       is written
+     - Both take effect. A slot's kill is never read and written in one
+       cycle, since the slot is written again only after both ports have driven
+       its end beat and its entry has been freed.
 
 Registers
 ---------
@@ -436,7 +504,7 @@ synchronous and comes from the top's reset tree.
    * - ``wr_rsvd``
      - in
      - 1
-     - reserved
+     - late kill, stored with end beats only
    * - ``wr_epoch``
      - in
      - 3
@@ -460,7 +528,7 @@ synchronous and comes from the top's reset tree.
    * - ``po_rsvd``
      - out
      - 1
-     - reserved, reads 0
+     - late kill, high with ``po_end`` on the end beat of a killed packet
    * - ``pi_*``
      - 
      - 
@@ -483,6 +551,12 @@ synchronous and comes from the top's reset tree.
   is in the pin register. In every other cycle the port drives zero.
 - Once both ports have driven an entry's end beat, ``fr_valid`` is high for one
   cycle, one cycle after the later of the two.
+- ``wr_rsvd`` is stored as the slot's kill when the end beat is written, in the
+  same cycle as its SRAM write, and is ignored with a header. ``po_rsvd`` is
+  high in the cycle in which the port drives an end beat whose slot holds a
+  kill, and low in every other cycle. ``pi_rsvd`` is the same. The kills are
+  not reset, because a slot's end beat is always written before either port can
+  be granted it.
 - ``ep_error`` rises within two cycles after a driven beat whose entry's epoch
   differs from ``ep_release``, as held in its pin register while the beat is
   driven, and stays high until reset.

@@ -151,6 +151,37 @@ Thresholds, Underrun and Late Errors (FIFO Series, Part 14)", section
 "Micro-architecture: the start rule", with a threshold of one beat. The
 sequencer only grants accepted beats, so the reader never overtakes the writer.
 
+Late kill
+~~~~~~~~~
+
+The ECO adds the late kill to the bank. A primitive found degenerate after its
+header has left can't be recalled, so the kill travels on the end beat and the
+raster core drops the packet, as described in "Cut-Through FIFO: Start
+Thresholds, Underrun and Late Errors (FIFO Series, Part 14)", section "Corner
+cases: underrun and late errors". The bank still delivers a killed packet in
+full and in the normal timing, and only flags its end beat.
+
+- The bank holds one kill bit per slot, 128 in all, beside the SRAM. The bit is
+  written from the ``wr_rsvd`` pin register in the cycle in which the end beat
+  is written to word ``2s + 1``. A header's ``wr_rsvd`` is not stored.
+- When a port drives an end beat, its drive pointer selects the slot's kill bit
+  through a 128-to-1 multiplexer, and the bit is loaded into the port's output
+  register with the beat. ``po_rsvd`` and ``pi_rsvd`` are high in the same cycle
+  as ``po_end`` and ``pi_end``, and low on headers and in idle cycles.
+- The kill bits are not reset. By the grant rule, a slot's end beat is written
+  before either port can be granted it, and a slot is reused only after both
+  ports have driven its end beat. A kill left behind by a core reset between a
+  header and its end beat is overwritten before it can be read.
+- The bank does not check packet types, so a kill on a barrier's end beat
+  would be flagged like any other. The interface note makes it a rule that the
+  geometry engine never kills a barrier.
+
+The read runs from the drive pointer register to the output register within
+one cycle, so the kill adds no pipeline stage. The top already carries the bit
+beside the beat through every register of the write broadcast and the return
+trees, and ``eyl_rsvd`` follows ``eyl_last``. Latency, throughput, credits and
+the port budgets are unchanged.
+
 Barriers
 --------
 
@@ -273,7 +304,7 @@ by a quarter can't be built in a FinFET process. It therefore stands 84 um tall
 in every bank, and the bank's height follows from it.
 
 - A bank is sized at 53% from the netlist after the scan-flop swap, with the
-  room for the late change inside that figure. Its core is 55.3 x 84.2 um and
+  room for the late kill inside that figure. Its core is 55.3 x 84.2 um and
   its die 56.4 x 86.4 um.
 - The SRAM stands in MX against the bank's east edge, with its pins toward the
   logic, and its clock, control and address pins near the inner edge.
@@ -328,12 +359,32 @@ rebuilds both levels. The outlines that the freeze fixes are:
    * - SRAM in each bank
      - MX against the bank's east edge
 
-Late change
------------
+Late kill ECO
+-------------
 
-The late kill will arrive on ``ing_rsvd`` with the end beat. The top already
-carries the bit to ``wr_rsvd`` and from ``po_rsvd``/``pi_rsvd`` to
-``eyl_rsvd``/``eyr_rsvd``, so the ECO touches only ``vma_bank``. The bank will
-store the kill in a 128-bit array beside the SRAM and drive it with the end
-beat. Its floorplan leaves room for about 1,000 cells near the stagings, within
-the 53% starting utilization.
+The late kill is the one change planned after the freeze. It is made as an ECO
+on the signed-off bank database rather than by a rebuild, and the frozen RTL
+stays as it is, with the change applied to a copy of the sources. The top
+already carries the bit from ``ing_rsvd`` to ``wr_rsvd`` and from ``po_rsvd``
+and ``pi_rsvd`` to ``eyl_rsvd`` and ``eyr_rsvd``, so only ``vma_bank`` changes.
+
+- The ECO adds about 130 registers and their logic: the 128 kill bits, the
+  ``wr_rsvd`` pin register and the output registers of ``po_rsvd`` and
+  ``pi_rsvd``. The frozen bank has none of the last three. Synthesis removed
+  them, since nothing read ``wr_rsvd`` and the two outputs were constant, and
+  tied both outputs low.
+- The kill array and its logic are placed in the room that the floorplan left
+  near the stagings, and the three port registers beside their pins. The new
+  registers hang on the nearest leaves of the bank's clock tree, and join the
+  bank's scan chain, which grows by as many flops.
+- The outline, the pins and their order, and the SRAM placement are unchanged,
+  so the top keeps its netlist.
+- While the outputs were tied, the top's constraints held ``po_rsvd`` and
+  ``pi_rsvd`` of every bank at 0 by case analysis, and the bank's view had no
+  check on ``wr_rsvd``. The ECO removes that case analysis, so the paths into
+  ``wr_rsvd`` and out of ``po_rsvd`` and ``pi_rsvd`` are timed at the top for
+  the first time. They had no hold repair in the frozen top, so the top takes
+  delay cells for hold on them in an ECO of its own on its routed database.
+
+The cell count, utilization and timing of the changed bank come from the ECO
+run and are recorded in the run records.

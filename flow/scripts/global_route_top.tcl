@@ -23,6 +23,38 @@ report_worst_slack -min
 set_max_transition 320 [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_max_transition 10000 [current_design]
+
+# RETURNS ACROSS THE OTHER ROW
+# An inner port's return runs from its bank across the spine and the other
+# row of banks to its strip, about 115 um on M6 and M7 with no room for a
+# buffer on the way. Repair left BUFx2 on them, which extraction read at up
+# to 344 ps of slew at SS on the fourth build against 320, so the driver of
+# every net that spans most of a bank's height takes BUFx4f.
+set block [ord::get_db_block]
+set crossing_span [expr {0.9 * [[[$block findInst [lindex $north_banks 0]] getMaster] getHeight]}]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set driver_y $y
+    } else {
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || ![llength $ys]} continue
+  set span [expr {max([tcl::mathfunc::max {*}$ys] - $driver_y, $driver_y - [tcl::mathfunc::min {*}$ys])}]
+  set inst [$driver getInst]
+  if {$span < $crossing_span || ![regexp {^BUFx2_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+  incr upsized
+}
+puts "route: $upsized drivers of nets across a row of banks upsized to BUFx4f"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt

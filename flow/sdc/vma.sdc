@@ -33,6 +33,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# BANK VIEWS
+# A bank's timing view holds only the late clock-to-output delay, taken with
+# the cells' largest pin capacitances. The early delay of the same outputs is
+# up to 7.7% shorter at SS and 6.2% at FF (flow/study/view_spread.tcl), so the
+# banks' own arcs take 0.95 of the smaller ratio as their early derate and
+# hold at their outputs reads as it does in flat timing. A flat netlist has no
+# leaf bank, and keeps the design's derate inside the banks.
+set_timing_derate -early -cell_delay 0.87 [get_cells -quiet -filter "is_hierarchical == 0" u_bank*]
+
 # SCAN ENABLE
 # Shift holds scan_en high, which also opens every clock gate through its SE pin.
 if {$mode eq "shift"} {
