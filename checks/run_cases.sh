@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source checks/common.sh
-CASES="${CASES:-flat_timing insertion_delay scan_shift four_state slvt_share floorplan_figures ir_drop_total clock_slew}"
+CASES="${CASES:-flat_timing insertion_delay scan_shift scan_shift.top_order four_state slvt_share floorplan_figures ir_drop_total clock_slew}"
 export CHECKS_BUILD=$CHECKS_BUILD/cases
 mkdir -p "$CHECKS_BUILD"
 
@@ -19,6 +19,11 @@ run_case() {
         --out "$CHECKS_BUILD/scan_shift/vma_bank.v" || return 0
       python3 checks/scan_shift.py --level vma_bank --bank "$CHECKS_BUILD/scan_shift/vma_bank.v" \
         --build "$CHECKS_BUILD/scan_shift/run" ;;
+    scan_shift.top_order)
+      python3 tests/cases/scan_chains_swap.py "${TOP_CHAIN:-build/vma/scan_chains.txt}" \
+        "$CHECKS_BUILD/$check/scan_chains.txt" || return 0
+      python3 checks/scan_shift.py --level vma --bank "$BANK_NETLIST" --top "$TOP_NETLIST" \
+        --order "$CHECKS_BUILD/$check/scan_chains.txt" --build "$CHECKS_BUILD/$check/run" ;;
     four_state)
       python3 tests/cases/four_state.py "$CHECKS_BUILD/four_state/vma_regs.sv" || return 0
       python3 checks/four_state.py --level vma --view rtl --replace "rtl/vma_regs.sv=$CHECKS_BUILD/four_state/vma_regs.sv" \
@@ -39,13 +44,15 @@ run_case() {
 }
 
 # A case that does not fail, or fails without a verdict line, is an error.
+# A second case of a check is named CHECK.VARIANT.
 broken=()
 for check in $CASES; do
   mkdir -p "$CHECKS_BUILD/$check"
   run_case "$check" > "$CHECKS_BUILD/$check.log" 2>&1
   status=$?
-  grep -E "^$check: FAIL" "$CHECKS_BUILD/$check.log" | sed "s/^/case /"
-  if [ $status -eq 0 ] || ! grep -qE "^$check: FAIL" "$CHECKS_BUILD/$check.log"; then
+  key=${check%%.*}
+  grep -E "^$key: FAIL" "$CHECKS_BUILD/$check.log" | sed "s/^/case /"
+  if [ $status -eq 0 ] || ! grep -qE "^$key: FAIL" "$CHECKS_BUILD/$check.log"; then
     echo "case $check: did not fail (exit $status, see $CHECKS_BUILD/$check.log)"
     broken+=("$check")
   fi

@@ -69,6 +69,7 @@ class Chains:
         inversions = 0
         visited = set()
         self.order = []
+        self.steps = []                 # (kind, name, inversions before it, inversions after it)
         while True:
             stops = self.next_stop(net)
             if len(stops) != 1:
@@ -82,6 +83,7 @@ class Chains:
                 raise ValueError(f"{start}: the chain meets {name} twice")
             visited.add(name)
             cell, pins = self.module.instances[name]
+            before = inversions
             if kind == "flop":
                 self.order.append((name, inversions % 2))
                 flops += 1
@@ -92,6 +94,22 @@ class Chains:
                 flops += length
                 inversions += inner
                 net = pins["scan_out"]
+            self.steps.append((kind, name, before, inversions))
+
+    def listed(self, end, inversions):
+        """The last trace as the top's chain file lists it: a bank by its scan input, with the parity from
+        the scan_in port, and each later flop and the scan_out port with the parity from the bank's
+        scan_out."""
+        entries = []
+        base = 0
+        for kind, name, before, after in self.steps:
+            if kind == "block":
+                entries.append((f"{name}/scan_in", (before - base) % 2))
+                base = after
+            else:
+                entries.append((name, (before - base) % 2))
+        entries.append((end, (inversions - base) % 2))
+        return entries
 
 
 def read_order(path):
@@ -109,6 +127,66 @@ def read_order(path):
     if out is None:
         raise ValueError(f"{path} gives no parity at scan_out")
     return order, out
+
+
+TOP_ORDER_HEADER = "# chain position element inverted"
+
+
+def read_top_order(path):
+    """Elements of each chain in the top's chain file, the scan_out port last, each with its parity."""
+    chains = {}
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].strip() != TOP_ORDER_HEADER:
+        raise ValueError(f"{path} does not begin with '{TOP_ORDER_HEADER}'")
+    closed = set()
+    for line in lines[1:]:
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if len(words) != 4 or not words[0].isdigit() or words[3] not in ("0", "1"):
+            raise ValueError(f"{path}: unparsed line: {line.strip()}")
+        chain = int(words[0])
+        entries = chains.setdefault(chain, [])
+        if chain in closed:
+            raise ValueError(f"{path}: chain {chain} goes on after its scan_out line")
+        if words[1] == "scan_out":
+            closed.add(chain)
+        elif words[1] != str(len(entries) + 1):
+            raise ValueError(f"{path}: chain {chain} position {words[1]} out of order")
+        entries.append((words[2], int(words[3])))
+    missing = sorted(set(chains) - closed)
+    if missing:
+        raise ValueError(f"{path}: chains {missing} have no scan_out line")
+    return chains
+
+
+def compare_top_order(path, traced):
+    """Compares each traced chain (scan_in bit: listed entries) with the top's chain file."""
+    listed = read_top_order(path)
+    differing = 0
+    for bit, entries in traced.items():
+        chain = int(re.search(r"\[(\d+)\]$", bit).group(1)) if bit.endswith("]") else 0
+        expected = listed.pop(chain, None)
+        if expected is None:
+            print(f"scan_shift: vma chain {chain} is not in {path}")
+            differing += 1
+            continue
+        differ = next((index for index, pair in enumerate(zip(expected, entries)) if pair[0] != pair[1]), None)
+        if differ is not None:
+            position = differ + 1 if differ < len(expected) - 1 else "scan_out"
+            print(f"scan_shift: vma chain {chain} position {position} is {expected[differ][0]} parity "
+                  f"{expected[differ][1]} in {path}, the netlist has {entries[differ][0]} parity {entries[differ][1]}")
+            differing += 1
+        elif len(expected) != len(entries):
+            print(f"scan_shift: vma chain {chain} has {len(expected) - 1} elements in {path}, the netlist "
+                  f"{len(entries) - 1}")
+            differing += 1
+    for chain in sorted(listed):
+        print(f"scan_shift: vma chain {chain} of {path} is not traced from any scan_in bit")
+        differing += 1
+    if differing:
+        raise ValueError(f"{differing} of {len(traced)} chains differ from {path}")
+    print(f"scan_shift: vma chain order and parity of {len(traced)} chains agree with {path}")
 
 
 def testbench(module, chains, cycles, patterns):
@@ -150,7 +228,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["vma_bank", "vma"])
     parser.add_argument("--bank", required=True, help="the bank's final netlist")
     parser.add_argument("--top", help="the top's final netlist")
-    parser.add_argument("--order", help="the bank's chain order file, to compare with the trace")
+    parser.add_argument("--order", help="the level's chain order file from layout, to compare with the trace")
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -166,7 +244,7 @@ def main():
     print(f"scan_shift: vma_bank chain scan_in to scan_out, {bank_chain[1]} flops, {bank_chain[2]} inversions")
 
     # The layout's order file must list the same flops, in the same order and parity.
-    if args.order:
+    if args.order and args.level == "vma_bank":
         order, out_parity = read_order(args.order)
         differ = next((index for index, pair in enumerate(zip(order, bank_tracer.order)) if pair[0] != pair[1]), None)
         if differ is not None:
@@ -184,13 +262,20 @@ def main():
         files.append(args.top)
         tracer = Chains(module, {"vma_bank": bank_chain[1:]})
         chains = []
+        traced = {}
         for bit in module.port_bits("scan_in"):
             end, flops, inversions = tracer.trace(bit)
             print(f"scan_shift: vma chain {bit} to {end}, {flops} flops, {inversions} inversions")
             chains.append((bit, end, (flops, inversions)))
+            traced[bit] = tracer.listed(end, inversions)
         ends = [end for _, end, _ in chains]
         if sorted(ends) != sorted(module.port_bits("scan_out")):
             raise ValueError(f"the chains end at {ends}, not at every scan output once")
+
+        # The top's chain file must list the same banks and flops, in the same order and parity.
+        if not args.order:
+            raise ValueError("no chain order file given for the top")
+        compare_top_order(args.order, traced)
     scan_flops = sum(1 for cell, _ in module.instances.values() if SCAN_FLOP.match(cell))
     if args.level == "vma":
         scan_flops += bank_chain[1] * sum(1 for cell, _ in module.instances.values() if cell == "vma_bank")

@@ -41,11 +41,13 @@ Checks
      - 595 ps from ``clk``, 714 ps from ``clk_reg``, every sink reached
    * - ``scan_shift``
      - ``scan_shift.sh``
-     - each chain traced in the final netlists, the bank's compared with the
-       layout's chain order, then a pattern shifted through it in Icarus
-       Verilog with ``scan_en`` high, for the bank alone and for the top
-     - the pattern comes out after exactly the chain's length of cycles, with
-       the traced inversion parity, and every scan flop is on a chain
+     - each chain traced in the final netlists and compared with the chain
+       order that layout writes for its level, then a pattern shifted through
+       it in Icarus Verilog with ``scan_en`` high, for the bank alone and for
+       the top
+     - the chain order files agree with the trace, the pattern comes out after
+       exactly the chain's length of cycles, with the traced inversion parity,
+       and every scan flop is on a chain
    * - ``four_state``
      - ``four_state.sh``
      - control outputs after reset in Icarus Verilog 13, on the RTL and on the
@@ -108,6 +110,22 @@ come from the slow corner's Liberty through Yosys, and each clock gate gets a
 latch model, because Yosys leaves out their statetables. The SRAM takes the
 bench's model.
 
+At the top, each chain must match the top's chain file
+(``build/vma/scan_chains.txt``, ``TOP_CHAIN``) in the same way. The file must
+begin with its header line ``# chain position element inverted``. Chain ``c``
+starts at ``scan_in[c]`` and lists the bank copy first (``u_bank0/scan_in``
+on chain 0), with the parity from the ``scan_in`` port, then every top flop
+and finally ``scan_out[c]``, each with the parity from the bank's
+``scan_out``. The check prints the first position at which a chain differs
+and fails. A missing file, a missing or different header line, an unparsed
+line, a chain without its ``scan_out`` line and a chain that is in only one of
+the two also fail. The order is compared before the simulation, so a
+difference stops the top's run within seconds.
+
+Layout writes the top's chain file from ``build/vma/final.odb``, and the
+sign-off run folder holds no copy. The netlist read from ``TOP_OUT`` must
+therefore come from the same top build as the file, or every chain differs.
+
 The four-state bench ties every data input to 0, holds ``scan_en`` low, runs
 ``clk_reg`` at half of ``clk`` in phase, and releases ``rst_n`` after 8 cycles
 and ``reg_rst_n`` after 6 cycles of ``clk_reg``. The core outputs are sampled
@@ -150,8 +168,13 @@ Limits
   models are pessimistic at muxes, so a netlist X must be traced before it is
   believed.
 - The scan tracer follows buffers and inverters only. A lockup latch or any
-  other cell in a chain stops it with a failure. The top's chain order file
-  (``build/vma/scan_chains.txt``) is not compared yet.
+  other cell in a chain stops it with a failure.
+- The top's chain file is compared element by element, but only a chain that
+  starts with its bank copy can be listed in it. A chain stitched with top
+  flops ahead of the bank fails at position 1, whatever its order. The file
+  and the netlist are both written from the top's final database, so the
+  comparison finds a stale or wrongly written file, not a stitching fault
+  that both share. The shift simulation covers that.
 - ``ir_drop_total`` reads the ``drop/NET`` items of each ``ir`` check, or
   ``ir_drop_pct_NET`` figures where a report has them.
 - ``clock_slew`` is not applicable to the committed SDCs, which set no
@@ -162,7 +185,12 @@ Bad inputs
 
 Every check was run on the input in ``tests/cases/`` named after it by
 ``make checks-cases`` (``checks/run_cases.sh``), and failed. The run read the
-same sign-off outputs as the results below.
+same sign-off outputs as the results below. The scan check has a second case,
+``scan_shift.top_order``, for the top's chain file. A case named
+``CHECK.VARIANT`` must end in the verdict line of ``CHECK``. Both scan cases
+were last run as ``CASES="scan_shift scan_shift.top_order"
+TOP_OUT=build/signoff/vma_fourth CHECKS_BUILD=build/h6/checks bash
+checks/run_cases.sh``, which reads the fourth top build.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +210,13 @@ same sign-off outputs as the results below.
      - ``tests/cases/scan_shift.py --fault``, the middle flop's SE tied low
      - ``FAIL vma_bank scan_in to scan_out, 1625 flops, inverted, first known
        bit after no cycles, 65 of 65 bits wrong``
+   * - ``scan_shift.top_order``
+     - ``tests/cases/scan_chains_swap.py``, a copy of the top's chain file with
+       positions 183 and 184 of chain 0 (``right_credits[5]`` and
+       ``right_credits[7]``) swapped
+     - ``vma chain 0 position 183 is right_credits[7]$_SDFFE_PN0P_ parity 1
+       in ...``, ``the netlist has right_credits[5]$_SDFFE_PN0P_ parity 1``
+       and ``FAIL 1 of 8 chains differ from ...`` (the unchanged file agrees)
    * - ``four_state``
      - ``tests/cases/four_state.py``, ``axi_rvalid`` left out of the register
        reset
@@ -225,8 +260,9 @@ build/checks/signoff_vma_bank``. Its ``final.v`` is the same file as
      - pass: 528.1 ps from ``clk`` (limit 595) at a bank flop, 363.5 ps from
        ``clk_reg`` (limit 714), all 15,889 sinks reached
    * - ``scan_shift``
-     - pass: the bank's chain of 1,625 flops, equal to the layout's order, and
-       the top's eight chains of 1,984 to 1,987 flops
+     - pass, on the fourth top build (see below): the bank's chain of 1,625
+       flops, equal to the layout's order, and the top's eight chains of
+       1,986 to 1,990 flops, equal to the top's chain file
    * - ``four_state``
      - pass: RTL and final netlists of both levels, 8 bank and 16 top control
        outputs, no unknown sample
@@ -239,6 +275,17 @@ build/checks/signoff_vma_bank``. Its ``final.v`` is the same file as
      - fail: VSS 10.30% (bank 0.14%, top 10.15%). VDD 1.89% passes.
    * - ``clock_slew``
      - not applicable, no SDC sets ``set_max_transition -clock_path``
+
+The scan check was run again with the top's chain file compared, as
+``CHECKS_BUILD=build/h6/checks TOP_OUT=build/signoff/vma_fourth bash
+checks/scan_shift.sh``. ``build/signoff/vma_fourth`` is the sign-off run of
+the fourth top build, whose ``final.v`` is the same file as
+``build/vma/final.v``. Every pattern came out after exactly the chain's
+length with no wrong bit, in about four minutes. With the default
+``TOP_OUT``, ``build/signoff/vma`` holds an earlier top build, and the check
+fails at position 2 of all eight chains (``FAIL 8 of 8 chains differ from
+build/vma/scan_chains.txt``), as it should. With ``TOP_CHAIN`` set to a file
+that does not exist it prints ``FAIL vma, missing ...`` and fails.
 
 The failures of the flat run are these.
 
