@@ -11,6 +11,7 @@ include checks/checks.mk
 include model/model.mk
 include eco/eco.mk
 include eco/kill_top.mk
+include flow/handoff.mk
 
 .PHONY: all test signoff signoff-function
 
@@ -25,10 +26,11 @@ signoff-function:
 	signoff run signoff/vma.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_vma
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command at each level,
-# then our own checks. The top's run needs the bank's to have passed, and our
-# checks read both runs, so every step runs and the target fails at the end if
-# any did.
+# Every level from the checkout to GDS, the ECO'd ones after the frozen ones,
+# the sign-off command at each level, our own checks at both pairs of levels,
+# and the hand-off views. A top's run needs its bank's to have passed, and our
+# checks read both runs, so every step runs and the target fails at the end
+# if any did.
 signoff:
 	@status=0; \
 	$(MAKE) bank-final bank-views || status=1; \
@@ -36,4 +38,10 @@ signoff:
 	$(MAKE) top-final || status=1; \
 	signoff run signoff/vma.toml -j $(THREADS) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) bank-eco bank-eco-views || status=1; \
+	signoff run signoff/vma_bank_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) top-eco || status=1; \
+	signoff run signoff/vma_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) signoff-checks-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

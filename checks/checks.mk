@@ -1,10 +1,16 @@
 # SIGN-OFF CHECKS
-.PHONY: signoff-checks checks-cases checks-standin
+.PHONY: signoff-checks signoff-checks-eco checks-cases checks-standin
 CHECK_NAMES := flat_timing insertion_delay scan_shift four_state slvt_share floorplan_figures ir_drop_total clock_slew
 .PHONY: $(addprefix check-,$(CHECK_NAMES))
 
 signoff-checks:
 	@CHECK_THREADS=$(THREADS) bash checks/run_checks.sh
+
+# The same checks on the ECO'd levels, from their own sign-off runs.
+signoff-checks-eco:
+	@CHECK_THREADS=$(THREADS) BANK_OUT=build/signoff/vma_bank_eco TOP_OUT=build/signoff/vma_eco \
+	  BANK_CHAIN=build/vma_bank_eco/scan_chain.txt TOP_CHAIN=build/vma_eco/scan_chains.txt \
+	  CHECKS_BUILD=build/checks_eco bash checks/run_checks.sh
 
 $(addprefix check-,$(CHECK_NAMES)): check-%:
 	@CHECK_THREADS=$(THREADS) bash checks/$*.sh

@@ -178,6 +178,7 @@ check-floorplan: $(BANK)/4_1_stitch.odb
 # BANK VIEWS
 # The abstract, the netlist, the SDC and one timing view and SPEF for each
 # corner of the routed bank, each corner written in a session of its own.
+# READY tells the top's clock tree that the views hold the bank's own tree.
 $(BANK)/stamps/abstract: flow-force
 	$(call flow_stamp,$(FLOW_SCRIPTS)/abstract.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
 BANK_VIEWS := $(addprefix $(BANK)/views/,vma_bank.lef vma_bank_slow.lib vma_bank_typical.lib vma_bank_fast.lib)
@@ -189,6 +190,7 @@ $(BANK_HANDOFF) &: $(BANK)/final.odb $(BANK)/final.spef $(BANK)/stamps/abstract
 	  VIEW_CORNER=$$corner LEVEL=vma_bank $(OPENROAD_RUN) $(FLOW_SCRIPTS)/abstract.tcl \
 	    > $(BANK)/logs/7_views_$$corner.log 2>&1 || { tail -30 $(BANK)/logs/7_views_$$corner.log; exit 1; }; \
 	done
+	@echo "views of the routed bank" > $(BANK)/views/READY
 bank-abstract: $(BANK_VIEWS)
 
 # The top follows the content of the bank's views, not their dates.
