@@ -30,6 +30,58 @@ Resets
   resets are released is free.
 - The AXI master must be reset with ``reg_rst_n``.
 
+Port budgets
+------------
+
+The specification's budgets count from the clock port. At the top they are
+425 ps of input and output delay on the ingress ports, 520 ps on both eye
+links, 755 ps on the AXI4-Lite ports (on ``clk_reg``) and 4.0 ns on every port
+in scan shift. The chip's own registers must meet them with the block's
+clock arrival, which the top's constraints take as the mean clock arrival at
+its port registers.
+
+Inside the top, every bank port has a register at the bank's pin, and the top
+has a register at each end of the spine and in each strip. The bank's
+constraints give the top's side 600 ps of each 943 ps cycle, from the top's
+register to the bank's pin register or back, and the bank the rest: 343 ps
+less the 28 ps setup uncertainty for its own wire from the pin to its
+register. The two budgets add up to one cycle, and the top's sign-off times
+the top's side on the bank's views with parasitics, and our flat timing the
+whole path across both levels.
+
+Scan
+----
+
+The top has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` enters
+bank ``k`` at its ``scan_in`` pin, runs through the bank's chain and then
+through about 360 of the top's flops to ``scan_out[k]``. The order of each
+chain is written by the flow (``scan_chains.txt`` in the top's build folder,
+``scan_chain.txt`` in the bank's). The late kill adds its registers to each
+bank's chain, so the ECO'd chains are longer. ``scan_en`` is held high for
+the whole of shift, which also opens every clock gate.
+
+Late kill
+---------
+
+The late kill arrives on ``ing_rsvd`` with an end beat and is delivered on
+``eyl_rsvd`` and ``eyr_rsvd`` with the same end beat to each eye, as the
+interface note specifies. The geometry engine must not kill a barrier, and a
+raster core drops a flagged packet. The ECO'd bank has the frozen bank's
+outline, pins and pin order, so the top's netlist is unchanged. The ECO'd
+levels are ``vma_bank_eco`` and ``vma_eco`` in the sign-off configurations.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers each level's GDS, LEF, netlist, SDC, and Liberty and
+SPEF for the slow, typical and fast corners (each corner's Liberty written in
+an OpenROAD session of its own) in ``build/handoff/LEVEL`` for ``vma_bank``,
+``vma``, ``vma_bank_eco`` and ``vma_eco``. The SDC is written by the timer
+with plain values and sources no file. The views are written without the
+port's driving cell, which the timer would otherwise fold into every clock
+arc. The extraction rules are those of the kit's one corner, so each
+corner's SPEF is the same extraction.
+
 Raster core buffers
 -------------------
 

@@ -60,56 +60,229 @@ Runs
      - both eyes holding 255 credits
      -
 
+Ingress stall check
+-------------------
+
+Every run also checks that ``ing_ready`` stays low only for a cause that the
+interface note gives (section Ingress): four barriers outstanding, or a header
+whose bank has no free entry because an eye has not yet taken the packet that
+held it. The waiting header is one of the last two accepted, since the skid
+buffer takes up to two beats behind it. A free pulse or a retirement takes a
+few cycles to reach the skid buffer, so the check fails only after 8 cycles low
+without a cause. The longest such stretch in the 11 runs on the RTL is 3 cycles.
+A free pulse that comes late shows here as a stall with a free entry, which the
+eye links alone never show.
+
+Monitor bench
+-------------
+
+Some faults change only the traffic on a bank's SRAM port or the phase of a
+clock gate, and never a port of the block. Two monitors are bound into the
+design to see them:
+
+- ``vma_sram_monitor`` on every ``fakeram_256x128``. In every cycle it checks
+  that packet ``n`` is written to bank ``n mod NUM_BANKS``, slot
+  ``(n / NUM_BANKS) mod 128``, with the data accepted at the ingress, that a
+  header only replaces a packet both eyes have taken, and that a read fetches a
+  written word that at least one eye still needs. It also logs every read for
+  the test.
+- ``vma_gate_monitor`` on every ``ICGx1_ASAP7_75t_R``. A gated clock that rises
+  while ``clk`` is low fails the run.
+
+Both find their cells by module name, so they attach in the RTL and in the
+flattened mutant netlists, and by the same rule in gate-level netlists. The bank
+index is taken from the ``g_bank[N]`` part of the instance path.
+
+Sign-off's design check does not allow a bench that binds into the design ("the
+bench reaches inside the design"), so the monitors are not in the bench above.
+They build as a second bench of the same top, with ``VMA_SRAM_MONITOR`` defined,
+and one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``sram_port``
+     - eyes stopped 32 packets apart with no SRAM read since the reset, then
+       released in the same cycle: the first four refill reads of every bank
+       are the outer port's header, the inner port's header, the outer port's
+       end beat and the inner port's end beat. Eyes stopped at the same beat and
+       released together: no refill word is read twice. All monitor checks run
+       throughout.
+
+Banks 0 to 3 serve the left eye on the outer port and banks 4 to 7 the right
+eye. The interface note leaves the order of two contested reads free (section
+Where requests meet); the run expects the round robin to start at the outer
+port after a reset, as the pipeline model does.
+
+Sign-off takes such a bench as an ``[[extra_bench]]`` entry, which counts for
+the mutant and coverage checks but not at a release. The sign-off
+configurations in this commit do not list it yet. The monitor-bench figures
+below come from configurations that include the committed ones and add this
+entry, written only in the build folder.
+
 Results
 -------
 
-These figures are from ``signoff run`` with ``--only design,bench``,
-``--only bench,mutants`` and ``--only coverage`` on the RTL of this commit.
+The figures are from ``signoff run signoff/vma.toml`` and
+``signoff run signoff/vma_bank.toml`` on the RTL of this commit, with
+``--only design,bench``, ``--only mutants`` and ``--only coverage``. The
+monitor-bench column adds the ``sram_port`` run as described above.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - result
+     - bench
+     - with the monitor bench
      - bar
+   * - design check, both levels
+     - pass
+     - pass
+     -
    * - runs passing
      - 11 of 11
+     - 11 of 11, and ``sram_port`` in the mutant check's run without a mutant
      - all
    * - RTL simulation time, all runs
-     - 0.63 s
+     - 0.68 s
+     - 0.69 s
      - 40 s
    * - mutants caught, ``vma``
      - 29 of 30, and 18 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic
      - 26 and 14
    * - mutants caught, ``vma_bank``
-     - 28 of 30, and 18 of 20 in control logic
+     - 29 of 30, and 18 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic
      - 26 and 14
    * - coverage, ``vma``
-     - 99.59% of lines, 99.42% of branches
+     - 99.60% of lines, 99.44% of branches
+     - 99.60% of lines, 99.44% of branches
      - 90%
+
+Before the stall check, the same mutant draw left ``vma_bank`` at 28 of 30.
+
+Every new check but one (see the weaknesses) was also seen to fail on a bad
+input. Each patch in ``tests/cases`` was applied to a copy of the RTL, and the
+bench was built from it as sign-off builds it, with ``VMA_SRAM_MONITOR``
+defined for the monitor bench. The first error of each run is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - run and first error
+   * - ``bank_free_late.patch``
+     - entry 22's pending bits set by the header of entry 20
+     - ``random +seed=1`` and ``+seed=2``: ``ing_ready`` low for 8 cycles with a
+       free entry (``workload`` still passes)
+   * - ``bank_same_word.patch``
+     - same-word detection removed
+     - ``sram_port``: a header read again with both eyes in step
+   * - ``bank_turn_reset.patch``
+     - round robin starting at the inner port
+     - ``sram_port``: bank 0's first read after the release for the inner port
+   * - ``slot_gate_phase.patch``
+     - slot 1 gates clocked on the falling edge
+     - ``sram_port``: gated clock rose while ``clk`` was low
+   * - ``sram_address_bit.patch``
+     - SRAM address bit 1 inverted
+     - ``sram_port``: beat 0 written to word 2
+   * - ``sram_write_data.patch``
+     - SRAM write data bit 0 inverted
+     - ``sram_port``: beat 0 written with other data than accepted
+   * - ``ingress_extra_entry.patch``
+     - 129 free entries per bank after reset
+     - ``random +seed=1`` on the monitor bench: header of packet 1025 written
+       over packet 1, which the left eye has not taken
+   * - ``fetch_past_writer.patch``
+     - refill requested even when caught up
+     - ``sram_port``: SRAM word 0 read before it was written
+   * - ``read_stale_word.patch``
+     - shared reads fetch the word four below the fetch pointer
+     - ``sram_port``: a word read for a beat both eyes have taken
 
 Survivors and known weaknesses
 ------------------------------
 
-The mutants that survived are listed here with what we know of them. None was
-proved to change no output, so each stays a survivor.
+One former survivor is now caught by the bench itself:
 
-- ``vma_icg.sv``, the clock pin of one staging slot's gate inverted. The slot
-  then loads half a cycle early. A slot is never loaded and driven on one edge,
-  so we expect no effect at the ports.
-- ``vma_bank_arbiter.sv``, the same-word detection stuck at 0. One shared read
-  becomes two reads, one for each port. Reads have at least 14 of every 16
-  cycles and a port needs at most two words in 16, so the delay does not show
-  at the ports at 8 banks.
-- ``vma_bank_arbiter.sv``, the round-robin turn stuck. The arbiter then gives
-  one port fixed priority. The order is free at the ports, and neither port
-  starves at 8 banks.
-- ``vma_bank_scoreboard.sv``, one entry's pending bit set by the header of a
-  neighbouring entry. A similar mutant was caught, but no test reached this
-  entry with the port roles needed.
+- ``vma_bank_scoreboard.sv``, entry 22's pending bits set by the header of entry
+  20 (``vma_bank`` draw). When the inner port lags with the bank full, the
+  header of entry 20 sets the bits while entry 22 still holds its old packet,
+  the inner port's end beat then frees nothing, and the free comes only when the
+  outer port drives the new entry 22. The ingress stall check catches it in
+  ``random +seed=1`` and ``random +seed=2``.
+
+The mutants below survive the bench. The monitor bench catches each of them,
+and none changes a port of the block, as shown after the list, so for the bench
+alone they stay listed as equivalent at the ports.
+
+- ``vma_bank_arbiter.sv``, the same-word detection stuck at 0 (``vma`` draw in
+  bank 7, ``vma_bank`` draw). One shared read becomes a read for each port.
+  ``sram_port`` sees a word read twice with the eyes in step.
+- ``vma_bank_arbiter.sv``, the round-robin turn held at the inner port: its
+  reset value 1 (``vma`` draw in bank 5), and in the ``vma_bank`` draw its set
+  term stuck at 1 and its clear term never taken. ``sram_port`` sees the inner
+  port win a contest that belongs to the outer port.
+- ``vma_icg.sv``, the clock pin of a staging slot's gate inverted (``vma`` draw,
+  bank 5, inner port, slot 1). The slot loads on the falling edge of the cycle
+  in which it is enabled, half a cycle early. The clock-gate monitor fails
+  ``sram_port``.
+
+Arbiter mutants at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank's outputs depend on the arbiter only through the word that a grant finds
+in the staging. ``po_valid``, ``po_end`` and ``fr_valid`` follow the grants and
+the end-beat drives, and ``po_data`` is the staged word. A mutant that only
+reorders or repeats refill reads therefore changes no output as long as every
+grant still finds its beat staged.
+
+We checked this with a copy of the pipeline model (Protocol models, section
+Pipeline model) in which the arbiter's choice is free. The clock rule takes one
+more choice of 0 to 2: with two requests for different words, 0 and 1 name the
+port served and 2 keeps the round robin, and with two requests for the same word
+only 2 gives the shared read, while 0 and 1 serve that port alone. This covers
+every arbiter mutant above, whatever turn it keeps. Rumur explored 671,016
+states with no error and every cover hit, so no grant finds its beat missing or
+wrong and no slot is overwritten before it is driven. The model's NUM_BANKS of 4
+also covers 6 to 8.
+
+Slot gate mutant at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot's inputs (``slot_next`` and ``slot_load``) come from registers on the
+rising edge of ``clk`` and from the SRAM output, which also changes only on
+that edge. Loading at the falling edge therefore stores the word that the
+rising edge would have stored, half a cycle sooner. The slot is read only into
+``out_data``, at a rising edge of ``clk`` with a grant. A slot loads word ``w``
+only if the port had room when it reserved ``w``, so the slot held no undriven
+word, and the grant at that edge drives this slot only if it is for ``w``
+itself, before ``w`` is staged. The interface note forbids that (section Bank
+partition: a grant is held by the top until the granted beat is staged), the
+assertion ``a_granted_beat_staged`` checks it in every run, and the pipeline
+model shows that the block's grant rule keeps it. So no rising edge reads the
+slot in the half cycle in which it differs. Scan shift is outside this proof,
+since the bench holds ``scan_en`` at 0.
 
 Other weaknesses:
 
+- The monitor bench runs in sign-off only once the configuration lists it.
+  Until then the arbiter and clock-gate mutants count as survivors there, and
+  at a release they count as survivors in any case.
+- The monitor bench was not run at gate level, and the bench with the stall
+  check was not rerun at gate level either.
+- The stall check accepts a stall whenever either of the last two headers
+  waits for a free entry, which is looser than the skid buffer's real state.
+- The read order that ``sram_port`` expects holds only for the eye positions it
+  sets up. The run checks those positions first and fails with a "bench:" error
+  if they drift.
+- The monitor's check that a written beat lies between the beats both eyes have
+  taken and the beats accepted was not seen to fail on a bad input.
 - Case B of the protocol models needs NUM_BANKS = 6, and the bench can't
   override parameters, so it was not run. The pipeline model passes at 6 and 8
   banks.

@@ -9,7 +9,7 @@ eco-src:
 	@mkdir -p $(ECO_SRC).new/flow
 	@cp -r rtl tb model $(ECO_SRC).new/
 	@cp -r flow/sdc $(ECO_SRC).new/flow/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	@for patch in $(ECO_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
 	@mkdir -p $(ECO_SRC)
 	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	@rm -rf $(ECO_SRC).new

@@ -1,6 +1,7 @@
+diff -ruN a/flow/sdc/vma.sdc b/flow/sdc/vma.sdc
 --- a/flow/sdc/vma.sdc
 +++ b/flow/sdc/vma.sdc
-@@ -43,11 +43,6 @@
+@@ -52,11 +52,6 @@
    set_case_analysis 0 [get_ports scan_en]
  }
  

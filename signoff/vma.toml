@@ -127,3 +127,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in layout"
+
+# MONITOR BENCH
+# The SRAM port and clock-gate monitors reach inside the design, so they run
+# in a bench of their own, which kills the arbiter and clock-gate mutants
+# that the ports alone do not show.
+[[extra_bench]]
+top = "vma_tb"
+files = ["model/vma_ref_pkg.sv", "tb/vma_sram_monitor.sv", "tb/vma_gate_monitor.sv", "tb/vma_geometry.sv", "tb/vma_raster.sv", "tb/vma_scoreboard.sv", "tb/vma_axi_master.sv", "tb/vma_tests.sv", "tb/vma_tb.sv"]
+defines = ["VMA_SRAM_MONITOR"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_port"]

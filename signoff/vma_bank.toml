@@ -64,3 +64,14 @@ reason = "reserved bit, carried to the bank for the late kill"
 what = "constant_output"
 names = ["po_rsvd", "pi_rsvd"]
 reason = "reserved bits, driven by the late kill"
+
+# MONITOR BENCH
+# The SRAM port and clock-gate monitors reach inside the design, so they run
+# in a bench of their own, which kills the arbiter and clock-gate mutants
+# that the ports alone do not show.
+[[extra_bench]]
+top = "vma_tb"
+files = ["rtl/vma_rst_sync.sv", "rtl/vma_ingress.sv", "rtl/vma_egress.sv", "rtl/vma_matcher.sv", "rtl/vma_regs.sv", "rtl/vma.sv", "model/vma_ref_pkg.sv", "tb/vma_sram_monitor.sv", "tb/vma_gate_monitor.sv", "tb/vma_geometry.sv", "tb/vma_raster.sv", "tb/vma_scoreboard.sv", "tb/vma_axi_master.sv", "tb/vma_tests.sv", "tb/vma_tb.sv"]
+defines = ["VMA_SRAM_MONITOR"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_port"]

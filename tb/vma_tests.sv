@@ -16,6 +16,7 @@ module vma_tests;
     finished = 1;
     info($sformatf("test %s: %0d beats accepted, %0d left and %0d right delivered since the last core reset",
                    test, accepted, received[LEFT], received[RIGHT]));
+    info($sformatf("longest ing_ready low without a cause: %0d cycles", unexplained_worst));
     if (errors > 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -33,6 +34,41 @@ module vma_tests;
     end
     if (!finished && errors >= MAX_ERRORS)
       finish_run();
+  end
+
+  // INGRESS STALLS
+  // ing_ready may stay low only while four barriers are outstanding or a header
+  // waits for a free entry. The skid buffer takes up to two beats behind a
+  // waiting header, so the header that waits is one of the last two accepted.
+  // A free pulse or a retirement takes a few cycles to reach the skid buffer,
+  // hence the allowance.
+  localparam int STALL_ALLOWANCE = 8;
+
+  int unexplained_low;
+  int unexplained_worst;
+
+  function automatic bit bank_full_for(int header);
+    int previous = header - NUM_BANKS * BANK_ENTRIES;
+    return previous >= 0 && (received[LEFT] < 2 * previous + 2 || received[RIGHT] < 2 * previous + 2);
+  endfunction
+
+  function automatic bit stall_explained();
+    return outstanding() >= MAX_BARRIERS || bank_full_for(packets - 1) || bank_full_for(packets - 2);
+  endfunction
+
+  // Judged at the falling edge, once the bench has counted the rising one
+  always @(negedge vma_tb.clk) begin
+    if (!vma_tb.u_scoreboard.ingress_enable || cycle < release_cycle + 9 || vma_tb.ing_ready || stall_explained()) begin
+      unexplained_low = 0;
+    end
+    else begin
+      unexplained_low++;
+      if (unexplained_low > unexplained_worst)
+        unexplained_worst = unexplained_low;
+      if (unexplained_low == STALL_ALLOWANCE)
+        error($sformatf("ing_ready low for %0d cycles with %0d barriers outstanding and a free entry for headers %0d and %0d",
+                        STALL_ALLOWANCE, outstanding(), packets - 2, packets - 1));
+    end
   end
 
   task automatic clocks(int count);
@@ -990,6 +1026,135 @@ module vma_tests;
     check_registers();
   endtask
 
+  // SRAM PORT
+  // Needs the SRAM and clock-gate monitors, which bind into the banks, so it is
+  // built only with VMA_SRAM_MONITOR defined.
+`ifdef VMA_SRAM_MONITOR
+  // Banks 0 to 3 serve the left eye on the outer port, banks 4 to 7 the right eye.
+  function automatic int outer_eye(int bank);
+    return bank < NUM_BANKS / 2 ? LEFT : RIGHT;
+  endfunction
+
+  // Both eyes take their next beat in the same cycle from here on.
+  task automatic release_both();
+    @(negedge vma_tb.clk);
+    hold_credits(LEFT, 0);
+    hold_credits(RIGHT, 0);
+  endtask
+
+  function automatic string read_text(vma_monitor_pkg::sram_read_t read);
+    return $sformatf("packet %0d %s at cycle %0d", read.packet, string'(read.last ? "end beat" : "header"), read.cycle);
+  endfunction
+
+  // Both eyes stopped NUM_BANKS x 4 packets apart with their next words in the
+  // SRAM, then released together, so that both ports of every bank ask for
+  // different words in the same cycles. No read has been made since the reset,
+  // so the outer port wins the first contest and the ports then alternate.
+  task automatic contested_reads();
+    int start[EYES];
+    int next_packet[EYES];
+
+    info("eyes 32 packets apart released together, first refill reads of every bank");
+    settle();
+    vma_monitor_pkg::start_log();
+    hold_credits(RIGHT, 1);
+    traffic(4 * NUM_BANKS, 0, 0, 1, 0);
+    wait_geometry();
+    settle();
+    hold_credits(LEFT, 1);
+    traffic(3 * NUM_BANKS, 0, 0, 1, 0);
+    wait_geometry();
+    settle();
+    start = received;
+    if (start[LEFT] - start[RIGHT] != 8 * NUM_BANKS || start[LEFT] % 2 != 0)
+      error($sformatf("bench: eyes stopped at beats %0d and %0d, expected %0d apart at packet boundaries",
+                      start[LEFT], start[RIGHT], 8 * NUM_BANKS));
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (vma_monitor_pkg::reads[bank].size() != 0)
+        error($sformatf("bench: bank %0d read its SRAM %0d times before the eyes were released together",
+                        bank, vma_monitor_pkg::reads[bank].size()));
+
+    vma_monitor_pkg::start_log();
+    release_both();
+    clocks(4 * NUM_BANKS + 20);
+    vma_monitor_pkg::stop_log();
+
+    // Each port holds its next packet in the bank, and reads the one after it
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int outer = outer_eye(bank);
+      int order[4] = '{outer, 1 - outer, outer, 1 - outer};
+      for (int eye = 0; eye < EYES; eye++) begin
+        next_packet[eye] = start[eye] / 2;
+        while (next_packet[eye] % NUM_BANKS != bank) next_packet[eye]++;
+        next_packet[eye] += NUM_BANKS;
+      end
+      if (vma_monitor_pkg::reads[bank].size() < 4) begin
+        error($sformatf("bank %0d: %0d SRAM reads after the eyes were released together, expected at least 4",
+                        bank, vma_monitor_pkg::reads[bank].size()));
+        continue;
+      end
+      for (int index = 0; index < 4; index++) begin
+        vma_monitor_pkg::sram_read_t read = vma_monitor_pkg::reads[bank][index];
+        int eye = order[index];
+        if (read.packet != next_packet[eye] || read.last != (index >= 2))
+          error($sformatf("bank %0d: read %0d after the release fetched %s, expected the %s of packet %0d for the %s port (%s eye)",
+                          bank, index, read_text(read), string'(index >= 2 ? "end beat" : "header"),
+                          next_packet[eye], string'(eye == outer ? "outer" : "inner"), eye_name(eye)));
+      end
+    end
+    settle();
+  endtask
+
+  // Both eyes at the same beat with their next words in the SRAM, released
+  // together: one read fills both stagings, so no word is read twice.
+  task automatic shared_reads();
+    int first_read[int];
+
+    info("eyes at the same beat released together, every refill word read once");
+    hold_credits(LEFT, 1);
+    hold_credits(RIGHT, 1);
+    traffic(6 * NUM_BANKS, 0, 0, 1, 0);
+    wait_geometry();
+    settle();
+    if (received[LEFT] != received[RIGHT])
+      error($sformatf("bench: eyes stopped at beats %0d and %0d, expected the same beat", received[LEFT], received[RIGHT]));
+
+    vma_monitor_pkg::start_log();
+    release_both();
+    settle();
+    vma_monitor_pkg::stop_log();
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      first_read.delete();
+      if (vma_monitor_pkg::reads[bank].size() < 4)
+        error($sformatf("bank %0d: %0d SRAM reads with both eyes in step, expected at least 4",
+                        bank, vma_monitor_pkg::reads[bank].size()));
+      foreach (vma_monitor_pkg::reads[bank][index]) begin
+        vma_monitor_pkg::sram_read_t read = vma_monitor_pkg::reads[bank][index];
+        int position = 2 * read.packet + read.last;
+        if (first_read.exists(position))
+          error($sformatf("bank %0d: %s read again with both eyes in step, first read at cycle %0d",
+                          bank, read_text(read), first_read[position]));
+        else
+          first_read[position] = int'(read.cycle);
+      end
+    end
+  endtask
+
+  task automatic test_sram_port();
+    if (vma_monitor_pkg::sram_monitors != NUM_BANKS)
+      error($sformatf("SRAM monitor bound in %0d of %0d banks", vma_monitor_pkg::sram_monitors, NUM_BANKS));
+    if (vma_monitor_pkg::gate_monitors < 2 * vma_pkg::STAGE_SLOTS * NUM_BANKS)
+      error($sformatf("clock-gate monitor bound to %0d cells, fewer than the %0d staging slots",
+                      vma_monitor_pkg::gate_monitors, 2 * vma_pkg::STAGE_SLOTS * NUM_BANKS));
+    eye_profile(LEFT, ROUND_TRIP_BLOCK + 1, 0, 0);
+    eye_profile(RIGHT, ROUND_TRIP_BLOCK + 1, 0, 0);
+    contested_reads();
+    shared_reads();
+    check_registers();
+  endtask
+`endif
+
   // MAIN
   initial begin
     finished = 0;
@@ -1023,6 +1188,9 @@ module vma_tests;
       "registers":  test_registers();
       "token_timing": test_token_timing();
       "credits":    test_credits();
+`ifdef VMA_SRAM_MONITOR
+      "sram_port":  test_sram_port();
+`endif
       default:      error($sformatf("unknown test %s", test));
     endcase
     finish_run();
