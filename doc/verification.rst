@@ -117,10 +117,10 @@ Where requests meet); the run expects the round robin to start at the outer
 port after a reset, as the pipeline model does.
 
 Sign-off takes such a bench as an ``[[extra_bench]]`` entry, which counts for
-the mutant and coverage checks but not at a release. The sign-off
-configurations in this commit do not list it yet. The monitor-bench figures
-below come from configurations that include the committed ones and add this
-entry, written only in the build folder.
+the mutant and coverage checks but not at a release. Every sign-off
+configuration lists it. The monitor-bench figures below were measured before
+the entry was added, from configurations written only in the build folder
+that add the same entry.
 
 Results
 -------
@@ -205,6 +205,61 @@ defined for the monitor bench. The first error of each run is given.
      - shared reads fetch the word four below the fetch pointer
      - ``sram_port``: a word read for a beat both eyes have taken
 
+Late kill
+---------
+
+The ECO's bench is the patch ``eco/tb.patch``, which ``make eco-src`` applies
+to a copy of the bench with the RTL patch. The geometry model kills end beats
+at random (30% in ``workload`` and both ``random`` runs) and drives a 1 on
+some headers and between beats, which the block must ignore. The reference
+model stores the kill with each accepted end beat, and the scoreboard checks
+``eyl_rsvd`` and ``eyr_rsvd`` on every beat and every idle cycle of both eyes,
+and during a core reset from its 7th edge to the 4th edge after it ends.
+
+The sign-off tool takes at most twelve runs, so the ECO's list replaces
+``idle`` with ``kill``, which runs the idle test first and keeps its latency
+figure. ``kill`` then runs, in order:
+
+- 24 packets killed after the header has reached both links, with the exact
+  latency checked on every beat;
+- each eye in turn stopped until all 1,024 entries are taken, with half the
+  packets killed;
+- long pauses inside packets, credit stalls and a register reset;
+- kills before and after barriers, on barriers' end beats with the tokens
+  returned, both eyes held at a killed barrier, and four killed barriers
+  outstanding;
+- core resets with a killed end beat held back (the header on both links, and
+  on the left link only), resets 0 to 12 cycles after a killed end beat was
+  accepted, and a reset with the banks full of kills, each followed by
+  traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+     - run
+   * - ECO bench, ``vma_eco``
+     - 12 of 12 runs and the monitor bench pass; 1,809 kills reached both
+       eyes in ``kill``; ``workload`` 1000 beats per kcycle on each eye and
+       latency 10 cycles
+     - ``signoff run signoff/vma_eco.toml --only design,bench``
+   * - ECO bench on the frozen RTL
+     - ``workload``, ``kill`` and both ``random`` runs fail, the first at
+       "cycle 34: left eye: beat 1 reserved bit 0 on the end beat of a killed
+       packet"; the other 8 runs pass
+     - the ECO's bench with the frozen ``rtl/``,
+       ``tests/cases/vma_frozen_kill.json``
+   * - coverage, ``vma_eco``
+     - 99.6% of lines, 99.44% of branches; the misses are the barrier-order
+       error's lines
+     - ``--only coverage``, on an earlier revision of the patch
+   * - mutants, ``vma_bank_eco``
+     - 28 of 30 (18 of 20 in control logic), 30 of 30 (16 of 20) and 29 of 30
+       (16 of 20) at three seeds; every mutant drawn in the kill logic was
+       caught
+     - ``--only mutants``, on an earlier revision of the patch
+
 Survivors and known weaknesses
 ------------------------------
 
@@ -270,6 +325,15 @@ slot in the half cycle in which it differs. Scan shift is outside this proof,
 since the bench holds ``scan_en`` at 0.
 
 Other weaknesses:
+
+- The reference model counts a barrier as outstanding when its end beat is
+  accepted at the port, while the block counts it when the matcher takes the
+  beat, so ``STATUS`` read while a barrier's end beat waits in the skid buffer
+  differs by one. The kill run reads ``STATUS`` only where the two agree. The
+  model was not corrected.
+- The kill run checks the flag at the ports. A refill read landing in the
+  cycle of a killed end beat's write, and a bypass of a killed end beat, occur
+  in the random traffic but are not aimed at.
 
 - The monitor bench runs in sign-off only once the configuration lists it.
   Until then the arbiter and clock-gate mutants count as survivors there, and

@@ -48,8 +48,10 @@ foreach pin [concat [get_pins -of_objects [all_registers -cells] -filter "direct
   if {$slack ne "" && $slack < $hold_target_ps} { lappend hold_pins $pin }
 }
 puts "kill_top: [llength $hold_pins] endpoints under $hold_target_ps ps"
-remove_fillers
-global_route -start_incremental
+if {[llength $hold_pins]} {
+  remove_fillers
+  global_route -start_incremental
+}
 set hold_cells 0
 foreach pin $hold_pins {
   set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
@@ -68,47 +70,51 @@ foreach pin $hold_pins {
 puts [format "kill_top: %d delay cells, hold %.1f ps at FF" $hold_cells [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # PLACEMENT AND ROUTING
-# Only the new cells move. The nets that they cut are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match kill_hold_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the new cells move. The nets that they cut are routed again, and
+# without new cells the routed top stays as it was.
+if {$hold_cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match kill_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  if {![string match kill_hold_* [$inst getName]]} continue
-  foreach pin {A Y} {
-    set net [[$inst findITerm $pin] getNet]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![string match kill_hold_* [$inst getName]]} continue
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  # A pin of an untouched net beside a new cell can be left without an access
+  # point (DRT-1231). That net's wires are cleared and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/kill_route_drc.rpt -droute_end_iter 1 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "kill_top: DRT-1231 on $pin_name, clearing [$net getName] for attempt [expr {$attempt + 1}]"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-}
-global_route -end_incremental
-# A pin of an untouched net beside a new cell can be left without an access
-# point (DRT-1231). That net's wires are cleared and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/kill_route_drc.rpt -droute_end_iter 1 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "kill_top: DRT-1231 on $pin_name, clearing [$net getName] for attempt [expr {$attempt + 1}]"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
 }
 
-# FILL AND VIEWS
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# DATABASE AND VIEWS
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/final.v

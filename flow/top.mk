@@ -85,7 +85,8 @@ check-floorplan-top-final: $(TOP)/final.odb
 	  grep -q '^floorplan: vma, 0 failures' $(TOP)/logs/check_floorplan_final.log || \
 	    { echo "check-floorplan-top-final: no summary"; exit 1; }
 
-top-picture-routed: $(TOP)/final.gds
+top-picture-routed: $(TOP)/final.gds $(BANK)/final.def
 	@mkdir -p $(TOP)/reports
 	PICTURE_GDS=$< PICTURE_PNG=$(abspath $(TOP)/reports/top_routed.png) PICTURE_WIDTH=720 \
-	  klayout -b -r $(FLOW_SCRIPTS)/picture_routed.py > $(TOP)/logs/picture_routed.log 2>&1
+	  PICTURE_SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef PICTURE_BANK_DEF=$(BANK)/final.def \
+	  klayout -b -r $(FLOW_SCRIPTS)/picture_top.py > $(TOP)/logs/picture_routed.log 2>&1

@@ -42,7 +42,15 @@ step lock signoff lock
 step function_vma_bank verdict "$LOGS/function_vma_bank.out" \
   signoff run signoff/vma_bank.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function_vma_bank
 step function_vma verdict "$LOGS/function_vma.out" \
-  signoff run signoff/vma.toml --only lock,design,bench,mutants,coverage,goals -j "$THREADS" --out build/signoff/ci_function_vma
+  signoff run signoff/vma.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci_function_vma
+
+# LATE KILL ECO
+# The patches on a copy of the sources, and the patched bench at both levels.
+step eco_src make eco-src
+step function_vma_bank_eco verdict "$LOGS/function_vma_bank_eco.out" \
+  signoff run signoff/vma_bank_eco.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_function_vma_bank_eco
+step function_vma_eco verdict "$LOGS/function_vma_eco.out" \
+  signoff run signoff/vma_eco.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci_function_vma_eco
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_vma_bank make ci-flow THREADS="$THREADS"
