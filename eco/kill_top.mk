@@ -24,7 +24,9 @@ $(ECO_TOP)/scan_chains.txt: $(ECO_TOP)/final.odb
 	mv -f $@.new $@
 
 ECO_TOP_LEFS = $(subst $(abspath $(BANK)/views/vma_bank.lef),$(abspath $(ECO_BANK)/views/vma_bank.lef),$(TOP_LEFS))
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds $(FLOW_SCRIPTS)/stream.py
+$(ECO_TOP)/stamps/gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds flow-force
+	$(call flow_stamp,$(ECO_TOP)/final.def $(ECO_BANK)/final.gds $(FLOW_SCRIPTS)/stream.py,$(ECO_TOP_LEFS) $(TOP_CELL_GDS))
+$(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds
 	STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt STREAM_LEFS="$(ECO_TOP_LEFS)" \
 	  STREAM_GDS="$(TOP_CELL_GDS) $(abspath $(ECO_BANK)/final.gds)" STREAM_DEF=$(ECO_TOP)/final.def STREAM_TOP=vma \
 	  STREAM_GDS_OUT=$(ECO_TOP)/final.new.gds klayout -b -r $(FLOW_SCRIPTS)/stream.py > $(ECO_TOP)/logs/stream.log 2>&1 || \

@@ -131,12 +131,15 @@ $(BANK)/final.odb $(BANK)/final.def $(BANK)/final.spef &: $(BANK)/5_2_route.odb 
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and the kit's cell
-# layouts. The SRAM has no layout in the kit and stays an empty cell.
+# layouts. The SRAM has no layout in the kit and stays an empty cell. The
+# stream follows the content of the DEF and the script, not their dates.
 BANK_LEFS = $(abspath $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
 BANK_CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BANK)/final.gds: $(BANK)/final.def $(FLOW_SCRIPTS)/stream.py
+$(BANK)/stamps/gds: $(BANK)/final.def flow-force
+	$(call flow_stamp,$(BANK)/final.def $(FLOW_SCRIPTS)/stream.py,$(BANK_LEFS) $(BANK_CELL_GDS))
+$(BANK)/final.gds: $(BANK)/stamps/gds
 	STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt STREAM_LEFS="$(BANK_LEFS)" \
 	  STREAM_GDS="$(BANK_CELL_GDS)" STREAM_DEF=$(BANK)/final.def STREAM_TOP=vma_bank STREAM_GDS_OUT=$(@:.gds=.new.gds) \
 	  klayout -b -r $(FLOW_SCRIPTS)/stream.py > $(BANK)/logs/6_stream.log 2>&1 || \

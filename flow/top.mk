@@ -62,7 +62,9 @@ TOP_LEFS = $(abspath $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(BANK)/views/vma_bank.lef)
 TOP_CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds $(FLOW_SCRIPTS)/stream.py
+$(TOP)/stamps/gds: $(TOP)/final.def $(BANK)/final.gds flow-force
+	$(call flow_stamp,$(TOP)/final.def $(BANK)/final.gds $(FLOW_SCRIPTS)/stream.py,$(TOP_LEFS) $(TOP_CELL_GDS))
+$(TOP)/final.gds: $(TOP)/stamps/gds
 	STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt STREAM_LEFS="$(TOP_LEFS)" \
 	  STREAM_GDS="$(TOP_CELL_GDS) $(abspath $(BANK)/final.gds)" STREAM_DEF=$(TOP)/final.def STREAM_TOP=vma \
 	  STREAM_GDS_OUT=$(TOP)/final.new.gds klayout -b -r $(FLOW_SCRIPTS)/stream.py > $(TOP)/logs/6_stream.log 2>&1 || \

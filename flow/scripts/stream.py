@@ -41,5 +41,9 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(os.environ["STREAM_GDS_OUT"])
+# Without timestamps, the same DEF always gives the same file, which the
+# sign-off runs recognise by its hash.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(os.environ["STREAM_GDS_OUT"], save)
 print("stream: %s written, %d cells" % (os.environ["STREAM_GDS_OUT"], result.cells()))
