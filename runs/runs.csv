@@ -41,3 +41,6 @@ top third build sign-off,vma,sign-off,21.1,0,-6.0,0,0,2073.3,SIGNOFF FAIL: hold 
 top fourth build,vma,global route,0.2,0,14.7,0,not run,2174.0,frozen bank; 598 hold buffers reach the 15 ps margin
 top fourth build,vma,detailed route,22.2,0,3.8,0,0,2174.0,extracted; no swap; 7 delay cells judged at FF alone
 top fourth build sign-off,vma,sign-off,22.3,0,5.1,0,0,2000.4,22 passed without drc mutants coverage; drc and coverage pass on their own; open: 2 slew pins
+top fifth build,vma,global route,0.2,0,15.0,0,not run,2221.2,bank views derated for early clock-to-output; 522 return drivers to BUFx4f
+top fifth build,vma,detailed route,25.8,0,2.3,0,0,2221.2,extracted at FF alone; no swap; 1 delay cell; router's count 89 after the final route, all non-default rule spacing
+top fifth build sign-off,vma,sign-off,25.8,0,8.1,0,0,2047.3,full run; flat timing setup +25.8 ps hold +6.1 ps; own checks pass but the aspect

@@ -1,4 +1,22 @@
 name,figure,value
+vma,bench_latency_cycles,10
+vma,bench_left_beats_per_kcycle,1000
+vma,bench_right_beats_per_kcycle,1000
+vma,bench_workload_end_ns,4219
+vma,bench_workload_start_ns,19
+vma,cell_area_um2,2047.25
+vma,core_area_um2,56830.3
+vma,die_area_um2,58937.1
+vma,excepted_endpoints,8
+vma,exceptions,7
+vma,hold_slack_ns,0.008119
+vma,max_delays_ns,12.829
+vma,period_ns,0.943
+vma,power_mw,85.2283
+vma,setup_slack_ns,0.025801
+vma,synth_cells,8416
+vma,timed_endpoints,14462
+vma,wire_length_um,305756
 vma_bank,bench_latency_cycles,10
 vma_bank,bench_left_beats_per_kcycle,1000
 vma_bank,bench_right_beats_per_kcycle,1000

@@ -11,63 +11,64 @@ level `vma`.
 
 ![vma routed](runs/top_routed.png)
 
-The routed top level: two rows of four banks, the south row mirrored,
-the spine between them, the sequencers and return trees in the north and south
-strips, and ingress, matcher and registers in the west column.
+The routed top level, drawn from its GDS: eight bank outlines (dark blue) in
+two rows of four with their SRAMs against the east edge (light blue), the
+south row mirrored, the spine between the rows and the north and south strips
+with the top's own cells (green), the top's signal wires on M6 and M7 that
+cross the banks (orange), and the ports on the west, north and south edges
+(red).
 
 ## Targets and results
 
-Each row names the run that gave its figure. The figures of both levels come
-from the frozen RTL (commit `6f5ce4f`) and the testbench of `c3e83fc`; the
-top's are from its fourth build, made by `make top-final` with the flow of
-commit `dd8013b`, which differs from the current flow in one comment. The SRAM has a typical timing view only, so every timing
-figure that rests on it is an estimate.
+Each row names the run that gave its figure. The frozen levels come from the
+frozen RTL (commit `6f5ce4f`), the bank's build of the freeze and the top's
+fifth build (runs/top_fifth_build.rst); the ECO'd levels from the late kill's
+patches in `eco/` on those databases (runs/eco.rst). The SRAM has a typical
+timing view only, so every timing figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| latency, idle block | at most 12 cycles | 10 cycles | testbench `idle` |
-| left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
-| right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload` |
-| sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 27 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record`, figures in [runs/signoff.csv](runs/signoff.csv) |
-| sign-off, `vma` | SIGNOFF PASS | not signed off: 22 passed, setup +22.3 ps, hold +5.1 ps, port skew 38.4 ps; DRC passes on its own run; open: 2 pins at 343.7 and 340.9 ps of slew against 320 ps | `signoff run signoff/vma.toml` without drc, mutants and coverage, then `--only drc,coverage`; [runs/top_third_build.rst](runs/top_third_build.rst) |
-| flat timing across both levels | no negative slack | setup +22.3 ps; hold -2.7 ps at func/FF, a bank output into a column register | `make signoff-checks` (`flat_timing`) on the fourth build |
-| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 471.3 ps (432.4 ps) | `make signoff-checks` (`insertion_delay`) |
-| static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS) | sign-off runs and `ir_drop_total`, [runs/top_grid.rst](runs/top_grid.rst) |
-| SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top) | `make signoff-checks` (`slvt_share`) |
-| scan shift through every chain | every chain shifts | 1 chain in the bank, 8 at the top (1,986 to 1,990 flops), all pass | `make signoff-checks` (`scan_shift`) |
-| no unknown control output after reset | none | 0 of 8 (bank) and 16 (top), RTL and netlists | `make signoff-checks` (`four_state`) |
+| latency, idle block | at most 12 cycles | 10 cycles | testbench `idle` (`kill` on the ECO'd levels) |
+| left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
+| right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
+| sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record` |
+| sign-off, `vma` | SIGNOFF PASS | @TOP@ | `signoff run signoff/vma.toml --record` |
+| sign-off, `vma_bank_eco` | SIGNOFF PASS | @BANKECO@ | `signoff run signoff/vma_bank_eco.toml` |
+| sign-off, `vma_eco` | SIGNOFF PASS | @TOPECO@ | `signoff run signoff/vma_eco.toml` |
+| flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: @FLATECO@ | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
+| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: @INSECO@ | `insertion_delay` |
+| static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS) | sign-off runs and `ir_drop_total` |
+| SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top) | `slvt_share` |
+| scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: @SCANECO@ | `scan_shift` |
+| no unknown control output after reset | none | 0 of 8 (bank) and 16 (top), RTL and netlists | `four_state` |
+| ECO'd bank's pins and outline | identical to the frozen bank's | @FROZEN@ | `frozen` in `signoff run signoff/vma_bank_eco.toml` |
+| killed primitives | pass the testbench | 12 of 12 runs and the monitor bench; 1,809 kills to both eyes in `kill` | `signoff run signoff/vma_eco.toml --only bench` |
 | cells as placed | about 190,000 | 81,235 at placement (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
-| bank starting utilization | 53% | 52.8% | [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| die area at the freeze | at most 4,871 um2 (bank), 58,938 um2 (top) | 4,870.9 and 58,937 um2 | `goals` in the sign-off runs |
+| bank starting utilization | 53% | 52.8% | `floorplan_figures` |
 | channels between banks | at most 12 um | 11.976 um | `floorplan_figures` |
-| die aspect | about 2:1, wide east-west | 1.39:1, a miss | `floorplan_figures`, [runs/floorplan_study.rst](runs/floorplan_study.rst) |
-| mutants caught | 26 of 30 and 14 of 20 | 29 and 18 (`vma`), 28 and 18 (`vma_bank`) | `signoff run --only mutants` |
-| coverage of lines and branches | 90% | 99.59% and 99.42% (`vma`), 98.64% and 98.33% (`vma_bank`) | `signoff run --only coverage` |
+| die aspect | about 2:1, wide east-west | 1.39:1, a miss (one row of eight: 4.66:1) | `floorplan_figures`, [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| mutants caught | 26 of 30 and 14 of 20 | @MUT@ | `signoff run --only mutants` |
+| coverage of lines and branches | 90% | 99.60% and 99.44% (`vma`) | `signoff run --only coverage` |
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the plan gives the die
-and bank outlines of the freeze. The bank partition passes sign-off in full
-on the frozen RTL. The top level's fourth build passes every check that was
-run on it but the slew limit at two pins, and its run left out DRC, mutants
-and coverage, which were run on their own and passed (DRC with the stock blocks' rule classes only). Our flat timing across both
-levels misses hold by 2.7 ps at one bank output, which the top's own run on
-the bank's views does not see. These items stand in
-[signoff/pending](signoff/pending). The die aspect misses 2:1, because a bank
-at 53% is narrower than its SRAM is tall and the SRAM can't be turned by a
-quarter.
+@STATUS@
 
 CI runs `make test`: `signoff run --only lock,design,bench,mutants` at both
-levels (with coverage and goals at the top), the flow through global placement
-of the bank with its constraint, macro and supply checks, the floorplan check,
-and `signoff run --early` at both levels. `make signoff` rebuilds every level
-to GDS, runs the sign-off command at both levels and then our own checks; it
-takes hours and runs outside CI.
+frozen levels (with coverage at the top), the patched bench at both ECO'd
+levels, the flow through global placement of the bank with its constraint,
+macro and supply checks, the floorplan check, and `signoff run --early` at
+both frozen levels. `make signoff` rebuilds every level to GDS, the ECO'd ones
+included, runs the sign-off command at each level, our own checks on both
+pairs of levels and the hand-off views; it takes hours and runs outside CI.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, frozen |
+| `eco/` | the late kill's patches to the RTL, the bench and the top's SDC, and the ECO scripts |
 | `tb/` | the self-checking top-level testbench and the behavioural models of the SRAM and clock-gate cells |
 | `model/` | the reference model that the testbench uses, and two Murphi protocol models |
 | `flow/` | constraints by level and mode, and the Yosys and OpenROAD scripts, one per stage |
@@ -94,8 +95,11 @@ files at `$FLOW_HOME/platforms/asap7`, which the flow reads where they lie.
 | `make ci-flow` | the bank through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make model` | both protocol models, outside CI |
-| `make bank-final bank-views`, `make top-final` | each level to GDS, and the bank's hand-off views (LEF, Liberty, netlist, SPEF and SDC) |
-| `make signoff` | every level to GDS, the sign-off command at both levels, then `make signoff-checks` |
+| `make bank-final bank-views`, `make top-final` | each frozen level to GDS, and the bank's views for the top |
+| `make eco-src` | the late kill's patches applied to a copy of the sources in `build/eco/src` |
+| `make bank-eco bank-eco-views`, `make top-eco` | the late kill as an ECO on the bank's routed database, its views, and the top with the ECO'd banks |
+| `make handoff` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner of all four levels, in `build/handoff` |
+| `make signoff` | every level to GDS, the sign-off command at each level, `make signoff-checks` and `make signoff-checks-eco`, then `make handoff` |
 
 `build/` is a scratch folder. It can be a link to a cache outside the checkout,
 and every stage is redone when the content of its inputs changes.
