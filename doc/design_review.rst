@@ -163,9 +163,13 @@ requirements, the plan and the change, added rows K1 to K6.
        port registers, which the plan keeps at their pins, and the new clock
        sinks could upset insertion and port skew.
      - minor
-     - The port registers are placed beside their pins and the new flops hang
-       on the nearest clock leaves. Insertion and port skew are measured again
-       on the ECO'd levels.
+     - The new flops hang on the nearest leaves of the bank's free register
+       tree, at most three new sinks a leaf, and insertion and port skew are
+       measured again on the ECO'd levels. The placer was not held to put the
+       port registers beside their pins: ``po_rsvd``'s register stands about
+       45 um from its port and ``pi_rsvd``'s 13 um. The ECO'd bank meets its
+       port budgets and port skew there, but the plan's rule is not kept for
+       these two.
      - sign-off of ``vma_bank_eco`` (port budgets, clock checks) and the
        insertion-delay script on the ECO'd top
    * - K4

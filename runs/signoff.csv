@@ -34,3 +34,20 @@ vma_bank,setup_slack_ns,0.047225
 vma_bank,synth_cells,6461
 vma_bank,timed_endpoints,7316
 vma_bank,wire_length_um,60304
+vma_bank_eco,bench_latency_cycles,10
+vma_bank_eco,bench_left_beats_per_kcycle,1000
+vma_bank_eco,bench_right_beats_per_kcycle,1000
+vma_bank_eco,bench_workload_end_ns,4219
+vma_bank_eco,bench_workload_start_ns,19
+vma_bank_eco,cell_area_um2,1354.13
+vma_bank_eco,core_area_um2,4658.14
+vma_bank_eco,die_area_um2,4870.89
+vma_bank_eco,excepted_endpoints,0
+vma_bank_eco,exceptions,2
+vma_bank_eco,hold_slack_ns,0.004824
+vma_bank_eco,period_ns,0.943
+vma_bank_eco,power_mw,9.24536
+vma_bank_eco,setup_slack_ns,0.046606
+vma_bank_eco,synth_cells,7223
+vma_bank_eco,timed_endpoints,7844
+vma_bank_eco,wire_length_um,65983.1

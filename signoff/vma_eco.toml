@@ -34,11 +34,11 @@ report = "build/signoff/vma_bank_eco/report.json"
 # The bump array of the integration notes: 13 columns 21.6 um apart, one over
 # each M9 pair, with the rails alternating by column, and 5 rows 43.2 um
 # apart. Each 12 um bump feeds its rail's strap at three points under the
-# pad. Each bank counts with the power of its own sign-off run, 9.01 mW with
+# pad. Each bank counts with the power of its own sign-off run, 9.25 mW with
 # its SRAM included, set here because sign-off otherwise takes only what the
 # bank's Liberty states.
 [power]
-macro_mw.vma_bank = 9.01
+macro_mw.vma_bank = 9.25
 sources.VDD = [
   ["M9", 14.26, 12.74], ["M9", 14.26, 16.74], ["M9", 14.26, 20.74], ["M9", 14.26, 55.94], ["M9", 14.26, 59.94],
   ["M9", 14.26, 63.94], ["M9", 14.26, 99.14], ["M9", 14.26, 103.14], ["M9", 14.26, 107.14], ["M9", 14.26, 142.34],
@@ -131,13 +131,14 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location in layout"
 
 # LATE KILL ECO
-# The signed-off top's routed database with the ECO'd banks. Delay cells for
-# hold on the newly timed reserved-bit paths are added, and every other cell
-# keeps its place.
+# The signed-off top's routed database with the ECO'd banks. The top's ECO
+# judged hold on the newly timed reserved-bit paths and needed no delay cell,
+# so its database is the frozen top's, which is compared here through the
+# frozen top's DEF.
 [frozen]
-start = "build/vma/final.odb"
+start = "build/vma/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the top takes only delay cells on the reserved-bit paths"
+reason = "the top takes only delay cells on the reserved-bit paths, none on this build"
 
 # MONITOR BENCH
 # The SRAM port and clock-gate monitors reach inside the design, so they run

@@ -1,0 +1,304 @@
+Late kill ECO: bank
+===================
+
+The late kill (requirements item 9) stores one kill bit per SRAM entry beside
+the SRAM, written with the end beat from ``wr_rsvd_q``, and drives it on
+``po_rsvd`` and ``pi_rsvd`` with the end beat that each port is granted. We
+took it as an ECO on the signed-off bank's routed database. The outline, the
+pins and their order, the SRAM and the place of every cell that stays are
+unchanged. The stages are in ``eco/eco.mk``:
+
+- ``make bank-eco-synth`` synthesizes the patched RTL with the flow's own
+  synthesis script into ``build/vma_bank_eco/synth.v``.
+- ``make bank-eco`` runs ``eco/eco_bank.tcl`` (netlist edit, placement,
+  clock, scan, repair and incremental global route), ``eco/eco_route.tcl``
+  (detailed route), then the flow's final stage, chain trace and streaming
+  with ``BUILD_DIR`` and ``FINAL_SOURCE`` set to the ECO build.
+- ``make bank-eco-views`` writes the hand-off views one corner a session.
+
+Every stage follows content stamps, as in the flow, and an ``.odb`` is kept
+after each step (``eco_1_netlist``, ``eco_2_placed``, ``eco_3_repair``,
+``eco_4_global_route``, ``eco_5_route``, ``final``). All figures below are
+from the ECO run of 25 December 2026 unless they are marked as the bank's
+recorded sign-off run, which read the same ``build/vma_bank/final.odb``.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+     - area (um2, SRAM included)
+   * - frozen bank
+     - 6,462
+     - 1,625
+     - 2,314.2
+   * - patched bank
+     - 7,224
+     - 1,756
+     - 2,421.3
+
+The 131 new flops are ``kill[0]`` to ``kill[127]``, ``u_pins.wr_rsvd_q``
+and the two output registers, which Yosys names ``po_rsvd$_SDFF_PN0_`` and
+``pi_rsvd$_SDFF_PN0_``. No register of the frozen bank changes its next
+state, so only these registers and the two ports have cones to copy.
+
+What the ECO adds
+-----------------
+
+The script finds the netlist's registers that the database lacks, walks
+their D cones and those of ``po_rsvd`` and ``pi_rsvd`` back to register
+outputs and input ports, and creates the cells and nets with an ``eco_``
+prefix. The new registers keep their names and become ``SDFHx1``, as the
+flow's scan swap does. Gates that the new netlist shares with frozen logic
+are copied rather than reused, since the two netlists name their gates
+independently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (um2)
+   * - new scan flops
+     - 131
+     - 47.75
+   * - gates of the cones
+     - 693
+     - 67.65
+   * - buffers that split frozen nets from new loads
+     - 29
+     - 2.11
+   * - scan enable root buffer
+     - 1
+     - 0.07
+   * - repair buffers (slew and fanout)
+     - 77
+     - 10.66
+   * - hold buffers
+     - 3
+     - 0.22
+   * - removed tie cells (``_10343__1552``, ``_10344__1553``)
+     - -2
+     -
+
+The two port buffers of ``po_rsvd`` and ``pi_rsvd`` stay, fed by the new
+inverters instead of their tie cells. ``wr_rsvd`` now feeds
+``u_pins.wr_rsvd_q`` through a hold buffer, its split buffer and a second
+hold buffer.
+
+.. list-table:: Layout figures from sign-off
+   :header-rows: 1
+
+   * - figure
+     - bank's recorded run
+     - ECO run
+   * - placed cells
+     - 8,206
+     - 9,138
+   * - cell area
+     - 1,225.8 um2
+     - 1,354.1 um2
+   * - utilization
+     - 56.95%
+     - 59.71%
+   * - wire length
+     - 60,304 um
+     - 65,983 um
+   * - cells added, removed, resized, moved
+     -
+     - 934, 2, 0, 0
+   * - nets rerouted
+     -
+     - 5,920
+   * - power on the workload
+     - 8.98 mW
+     - 9.25 mW
+
+Placement, clock and scan
+-------------------------
+
+Fill is removed everywhere and put back by the final stage, which names each
+filler by row and site. Every frozen cell is locked while the global and
+detailed placers place the new cells, and gets its own status back after.
+The placer put most of the new cells between the write pins, the arbiter
+and the inner staging: from the 5th to the 95th percentile they span x 9.5
+to 22.2 um and y 9.7 to 40.2 um.
+``po_rsvd$_SDFF_PN0_`` stands at (20.5, 42.7) um, so its output runs some
+45 um up to the port buffer on the top edge, and ``pi_rsvd$_SDFF_PN0_`` at
+(14.1, 4.9) um, 13 um from its port.
+
+For the clock we chose new loads on the existing leaves over new leaf
+buffers. Each new flop goes on the nearest leaf of the free register tree, at
+most three new sinks a leaf. The leaves carry 4 to 11 sinks, so three more
+change their slew and delay by a few picoseconds and need no new balance,
+whereas a new leaf buffer would bring an insertion delay of its own. The 131
+flops went on 48 leaves, the farthest 18.4 um from its leaf buffer.
+
+.. list-table:: Clock figures from sign-off
+   :header-rows: 1
+
+   * - figure
+     - bank's recorded run
+     - ECO run
+   * - mean latency at SS
+     - 196.6 ps
+     - 204.1 ps
+   * - skew
+     - 25.0 ps
+     - 28.0 ps
+   * - port skew at SS (limit 47.15 ps)
+     - 13.3 ps
+     - 14.0 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 14.9 ps
+     - 19.8 ps, at ``kill[88]``
+
+The new flops get a scan enable net of their own, from ``eco_scan_enable`` on
+the root of the bank's scan enable tree. Repair split it into 17 nets of
+3 to 11 flops, under the fanout limit of 24. They go into the chain as one run, ahead of
+``u_scoreboard.inner_pending[109]``, in a nearest-neighbour walk. The chain
+trace on the final database reads:
+
+.. code-block:: text
+
+   scan: 1756 of 1756 scan flops on the chain, non-inverting from scan_in to scan_out
+   scan: vma_bank, 0 failures
+
+Repair and routing
+------------------
+
+Repair runs with every frozen cell and every net that no new cell touches
+marked dont_touch. Each frozen net that feeds new logic does so through a
+buffer of its own, so its frozen loads see one new pin. ``repair_design``
+takes a 25% slew margin on the new nets, then ``repair_timing`` repairs setup
+and hold with the flow's margins (0 and 8 ps). The left-over hold step, which
+puts delay cells in front of a new endpoint under the margin, found none.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 77 buffers in 19 nets.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: 264 new endpoints, setup 99.8 ps, hold 11.6 ps at global route
+
+The global route is incremental, and every net whose pins changed loses its
+wires. The detailed route then clears every signal wire (8,229 nets) and
+routes the whole bank from the guides, for the reason given below. It ended
+with ``Number of violations = 0`` after the seventh pass, in about 20 minutes
+on four threads.
+
+Timing before and after
+-----------------------
+
+.. list-table:: Worst slack from sign-off (ps)
+   :header-rows: 1
+
+   * - check
+     - bank's recorded run
+     - ECO run
+   * - setup, func, SS
+     - +47.2
+     - +46.6
+   * - hold, func, SS
+     - +29.6
+     - +28.0
+   * - setup, func, FF
+     - +176.9
+     - +176.3
+   * - hold, func, FF
+     - +3.9
+     - +4.8
+   * - setup, shift, SS
+     - +5,704.2
+     - +5,706.3
+   * - hold, shift, FF
+     - +3.9
+     - +4.8
+
+The worst paths are frozen ones in both runs: setup from
+``u_arbiter.wptr[6]`` to the outer staging's slot gate, and hold into the
+SRAM's write data (``wd_in[78]`` after the ECO, ``wd_in[110]`` before). We
+read the new endpoints (the 131 D pins and both ports) in an STA session on
+the final database and SPEF, one corner a session:
+
+.. code-block:: text
+
+   new: ss 133 endpoints setup 124.0 hold 74.8
+   new: ff 133 endpoints setup 213.7 hold 22.1
+
+The tightest new setup path is ``po_rsvd$_SDFF_PN0_`` to ``po_rsvd``, under
+the 600 ps port budget. That session was a one-off script, not a stage of
+the flow. The worst slew is now 224.3 ps (``eco_10851/A1``), against 320 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/vma_bank_eco.toml -j 4 --out build/signoff/vma_bank_eco``
+passed every check but ``record``, since ``runs/signoff.csv`` had no row for
+the ECO'd bank. The same run with ``--record`` wrote its 17 figures:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 24 s
+   PASS  equiv        6 of 6 items passed, 54 s
+   PASS  gatesim      22 of 22 items passed, 449 s
+   SIGNOFF PASS vma_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The configuration keeps the locked limits and the bank's modes and port
+budgets. The two allowances that the kill removes (``wr_rsvd`` unread and
+the constant ``po_rsvd`` and ``pi_rsvd``) are gone. ``[frozen]`` keeps
+pins, pin order, outline and placement against ``build/vma_bank/final.odb``,
+with the two tie cells excepted, and reads 0 changes on each.
+
+What failed on the way
+----------------------
+
+- Routing with the untouched wires kept stopped on DRT-1231 (pin without
+  access point) about eight minutes in, on ``ep_release_q[1]$_DFF_P_/D``,
+  which has no new cell beside it. Clearing that net and routing again
+  stopped the same way on ``pi_data[76]$_SDFF_PP0_/SI``, and the first pass
+  grew from 2,929 to 4,513 violations. We then cleared every signal wire,
+  which routed clean at the first attempt. The price is that 5,920 frozen
+  nets have new wires.
+- Without the split buffers, the kill decoder loaded a write pointer bit
+  directly, and the frozen path from ``u_arbiter.wptr[6]`` to a slot gate
+  fell from 46.6 to 3.8 ps of setup in the final stage's extracted report.
+- With a 10% slew margin, sign-off found 16 pins over 320 ps at SS, all on
+  one write decoder net of 16 loads (worst ``eco_08458/B`` at 325.1 ps). That
+  net read 265 ps on the placement estimate and 306 ps at global route. The
+  25% margin fixed it.
+- A trial legalization ran ``optimize_mirroring`` after the frozen cells had
+  their status back and mirrored 4,183 of them. It was taken out before any
+  database was routed.
+- The first full sign-off run read an earlier state of the ECO design file,
+  whose bench still listed the SRAM and clock-gate monitors, and failed
+  design (bench reaching inside), bench, coverage, mutants and gatesim on
+  the test ``sram_port``. The monitors now run as a bench of their own,
+  listed under ``[[extra_bench]]`` as for the frozen bank.
+
+Open points
+-----------
+
+- Every signal wire of the bank was rerouted, so the frozen paths' timing
+  moved (setup -0.6 ps, hold at FF +0.9 ps). An ECO route that keeps the
+  untouched wires was not reached with this router.
+- The left-over hold step with delay cells inserted none on this ECO, so
+  that code path has not run here.
+- The tie cell ``_10345__1554``, without a load since the chain was stitched
+  in the frozen bank, stays in place.
+- We did not count how many of the 693 copied gates duplicate logic that the
+  bank already has.
+- The chain file was traced, but no shift simulation was run on the new
+  chain, and the top's flat timing with the new views was not run as part of
+  this work.
+- The configuration of the recorded run listed the monitor bench twice, a
+  copy that has since been removed, so that bench ran twice in it.
+- The recorded database was routed before a comment-only correction of
+  ``eco/eco_route.tcl``. Its stamp has changed, so the next
+  ``make bank-eco`` routes the bank again, and the recorded figures then
+  need a new run.
+- Sign-off's DRC reads 16,014 markers in the stock classes that it does not
+  judge, against 15,205 for the frozen bank.

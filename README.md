@@ -32,8 +32,8 @@ timing view only, so every timing figure that rests on it is an estimate.
 | left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
 | right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
 | sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record` |
-| sign-off, `vma` | SIGNOFF PASS | @TOP@ | `signoff run signoff/vma.toml --record` |
-| sign-off, `vma_bank_eco` | SIGNOFF PASS | @BANKECO@ | `signoff run signoff/vma_bank_eco.toml` |
+| sign-off, `vma` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +25.8 ps, hold +8.1 ps, port skew 27.4 ps, worst slew 308.8 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
+| sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +46.6 ps, hold +4.8 ps, 131 new flops among 934 added cells | `signoff run signoff/vma_bank_eco.toml` |
 | sign-off, `vma_eco` | SIGNOFF PASS | @TOPECO@ | `signoff run signoff/vma_eco.toml` |
 | flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: @FLATECO@ | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
 | insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: @INSECO@ | `insertion_delay` |
@@ -41,14 +41,14 @@ timing view only, so every timing figure that rests on it is an estimate.
 | SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top) | `slvt_share` |
 | scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: @SCANECO@ | `scan_shift` |
 | no unknown control output after reset | none | 0 of 8 (bank) and 16 (top), RTL and netlists | `four_state` |
-| ECO'd bank's pins and outline | identical to the frozen bank's | @FROZEN@ | `frozen` in `signoff run signoff/vma_bank_eco.toml` |
+| ECO'd bank's pins and outline | identical to the frozen bank's | pins, pin order, outline and the place of every kept cell unchanged; two tie cells removed | `frozen` in `signoff run signoff/vma_bank_eco.toml` |
 | killed primitives | pass the testbench | 12 of 12 runs and the monitor bench; 1,809 kills to both eyes in `kill` | `signoff run signoff/vma_eco.toml --only bench` |
 | cells as placed | about 190,000 | 81,235 at placement (8 banks of 8,150 and 16,032 in the top) | [runs/synthesis.rst](runs/synthesis.rst) |
 | die area at the freeze | at most 4,871 um2 (bank), 58,938 um2 (top) | 4,870.9 and 58,937 um2 | `goals` in the sign-off runs |
 | bank starting utilization | 53% | 52.8% | `floorplan_figures` |
 | channels between banks | at most 12 um | 11.976 um | `floorplan_figures` |
 | die aspect | about 2:1, wide east-west | 1.39:1, a miss (one row of eight: 4.66:1) | `floorplan_figures`, [runs/floorplan_study.rst](runs/floorplan_study.rst) |
-| mutants caught | 26 of 30 and 14 of 20 | @MUT@ | `signoff run --only mutants` |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both frozen levels with the monitor bench, 96.7% and 90.0% by the design's own bench alone | `signoff run --only mutants` |
 | coverage of lines and branches | 90% | 99.60% and 99.44% (`vma`) | `signoff run --only coverage` |
 
 ## Status
