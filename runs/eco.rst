@@ -302,3 +302,61 @@ Open points
   need a new run.
 - Sign-off's DRC reads 16,014 markers in the stock classes that it does not
   judge, against 15,205 for the frozen bank.
+
+Late kill ECO: top
+==================
+
+The top takes eight copies of the ECO'd bank. Its own netlist is unchanged,
+and its SDC loses the case analysis that held ``po_rsvd`` and ``pi_rsvd`` of
+every bank at 0 (``eco/sdc.patch``). ``make top-eco`` runs
+``eco/kill_top.tcl`` on the signed-off top's routed database: it reads the
+ECO'd bank's views and the patched SDC, judges hold at the fast corner alone,
+and would put delay cells in front of every register input, and every bank's
+``wr_rsvd`` pin, under 5 ps, then place and route them. On this build it
+found none:
+
+.. code-block:: text
+
+   kill_top: before, setup 229.6 ps, hold 8.1 ps at FF
+   kill_top: 0 endpoints under 5 ps
+   kill_top: 0 delay cells, hold 8.1 ps at FF
+
+The reserved-bit returns, timed for the first time, have at least 29.4 ps of
+hold at FF (``u_bank1`` to ``u_egress_l.column_rsvd[1]``). The top's routed
+database is therefore the frozen top's, and only its GDS differs, since it
+holds the ECO'd bank's layout. The placement, routing and fill steps of the
+script did not run on this build.
+
+``signoff run signoff/vma_eco.toml --record`` judges it with the ECO'd
+bank's views and the patched SDC, with each bank counted at the ECO'd
+bank's 9.25 mW:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  levels       build/signoff/vma_bank_eco/report.json says PASS
+   SIGNOFF PASS vma_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - ``vma``
+     - ``vma_eco``
+   * - setup, hold
+     - +25.8 ps, +8.1 ps
+     - +25.8 ps, +8.1 ps
+   * - port skew, ``clk``
+     - 27.4 ps
+     - 27.4 ps
+   * - static drop, VDD and VSS at the top
+     - 1.25%, 1.33%
+     - 1.29%, 1.37%
+   * - power on the workload
+     - 85.2 mW
+     - 87.2 mW
+
+The first ECO top run failed ``frozen`` with "frozen.start is the final
+layout itself", since the database is unchanged. The configuration now
+compares it with the frozen top's DEF, which passes with 0 changes to pins,
+pin order and outline.

@@ -34,7 +34,7 @@ timing view only, so every timing figure that rests on it is an estimate.
 | sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record` |
 | sign-off, `vma` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +25.8 ps, hold +8.1 ps, port skew 27.4 ps, worst slew 308.8 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
 | sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +46.6 ps, hold +4.8 ps, 131 new flops among 934 added cells | `signoff run signoff/vma_bank_eco.toml` |
-| sign-off, `vma_eco` | SIGNOFF PASS | @TOPECO@ | `signoff run signoff/vma_eco.toml` |
+| sign-off, `vma_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 passed: setup +25.8 ps, hold +8.1 ps, drop 1.37%; no delay cell needed, the reserved-bit returns have 29.4 ps of hold | `signoff run signoff/vma_eco.toml` |
 | flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: @FLATECO@ | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
 | insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: @INSECO@ | `insertion_delay` |
 | static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS) | sign-off runs and `ir_drop_total` |
@@ -53,7 +53,22 @@ timing view only, so every timing figure that rests on it is an estimate.
 
 ## Status
 
-@STATUS@
+Both frozen levels and both ECO'd levels are signed off: one full run of
+`signoff run` at each level, with nothing left out, gave SIGNOFF PASS, and
+the runs are recorded in [runs/signoff.csv](runs/signoff.csv). `vma_bank`
+also passed `signoff run --release`. The late kill is an ECO on the bank's
+signed-off routed database (scripts and patches in `eco/`), and the top with
+eight ECO'd banks needed no change beyond its SDC. Our own checks pass on both
+pairs of levels but one: the die aspect is 1.39:1 against about 2:1, because
+a bank at 53% is narrower than its SRAM is tall, the SRAM can't be turned by
+a quarter, and one row of eight banks comes out at 4.66:1. It stands in
+[signoff/pending](signoff/pending).
+
+Release 1.0 is not declared. The figures above come from the cached builds,
+rebuilt stage by stage from the committed files; `make signoff` has not yet
+been run from a clean checkout with an empty cache, and `signoff run
+--release` has not been run at `vma`, `vma_bank_eco` and `vma_eco`. The
+hand-off views of every level are built by `make handoff`.
 
 CI runs `make test`: `signoff run --only lock,design,bench,mutants` at both
 frozen levels (with coverage at the top), the patched bench at both ECO'd
