@@ -49,6 +49,41 @@ register. The two budgets add up to one cycle, and the top's sign-off times
 the top's side on the bank's views with parasitics, and our flat timing the
 whole path across both levels.
 
+Measured at the boundary
+------------------------
+
+These figures come from the sign-off runs and our own checks on the fifth top
+build and on the ECO'd levels, in the run records "Top fifth build" and
+"Late kill ECO".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - frozen levels
+     - ECO'd levels
+   * - insertion delay from ``clk``, flat at SS with the late derate
+     - 595 ps
+     - 466.3 ps
+     - 471.6 ps
+   * - insertion delay from ``clk_reg``
+     - 714 ps
+     - 432.9 ps
+     - 432.9 ps
+   * - skew at the port registers of ``clk`` and ``clk_reg``
+     - 47.15 ps and 94.3 ps
+     - 27.4 ps and 1.1 ps
+     - 27.4 ps and 1.1 ps
+   * - static drop on VSS, bank plus top
+     - 1% plus 2%
+     - 0.10% plus 1.33%
+     - 0.14% plus 1.37%
+   * - power on the workload at the top's corner
+     -
+     - 85.2 mW
+     - 87.2 mW
+
 Scan
 ----
 

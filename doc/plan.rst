@@ -386,7 +386,7 @@ and ``pi_rsvd`` to ``eyl_rsvd`` and ``eyr_rsvd``, so only ``vma_bank`` changes.
   the first time. They had no hold repair in the frozen top, so the top takes
   delay cells for hold on them in an ECO of its own on its routed database.
 
-The ECO run (runs/eco.rst) added 934 cells, 131 of them flops, to the 8,206
+The ECO run, in the run record "Late kill ECO: bank", added 934 cells, 131 of them flops, to the 8,206
 of the routed bank, and took the routed utilization from 56.95% to 59.71%.
 The bank was sized at 52.8% at its floorplan from the netlist after the scan
 swap, and the frozen bank's own repair, tree and hold buffers brought it to

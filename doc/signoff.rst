@@ -151,11 +151,12 @@ The hold figures of those runs (-72.5 ps at SS) are therefore not meaningful.
 Limits
 ------
 
-- The flat shift mode is weaker than sign-off's. With ``scan_en`` held at 1,
-  OpenSTA passes no clock edge through the clock gates, and on an early
-  stand-in 11,266 endpoints were unconstrained in shift against 2 in func
-  (the scan inputs behind the gates, the SRAM write data and the scan
-  outputs). Shift slack here covers only the registers in front of the gates.
+- With ``scan_en`` held at 1 on its port, OpenSTA passes no clock edge
+  through the clock gates, and the fourth top build's flat shift session timed
+  only 8,098 of its 15,908 flops and SRAMs. The shift session therefore holds
+  the scan flops' SE pins at 1 and leaves the gates' SE pins free, so the
+  gates pass the clock as in func mode. Every session counts the flops and
+  SRAMs with a timed data pin and fails on any without.
 - The top's port budgets count from the register nearest the mean clock
   arrival of the session. A flat session takes that mean over the banks' flops
   too, so its port paths are measured against another reference than the
@@ -239,65 +240,44 @@ checks/run_cases.sh``, which reads the fourth top build.
 Latest results
 --------------
 
-The top was read from its sign-off run (``build/signoff/vma``, verdict FAIL).
-The bank's own run folder was empty when the checks ran, because a rerun had
-cleared it, so the bank came from a partial sign-off run of our own,
-``signoff run signoff/vma_bank.toml --only ir,parasitics --out
-build/checks/signoff_vma_bank``. Its ``final.v`` is the same file as
-``build/vma_bank/views/vma_bank.v``. The checks ran as
-``BANK_OUT=build/checks/signoff_vma_bank bash checks/run_checks.sh``.
+The checks read the sign-off runs of the fifth top build and the bank of
+the freeze (``build/signoff/vma`` and ``build/signoff/vma_bank``, both SIGNOFF
+PASS) with ``make signoff-checks``, and those of the ECO'd levels
+(``build/signoff/vma_eco`` and ``build/signoff/vma_bank_eco``, both SIGNOFF
+PASS) with ``make signoff-checks-eco``.
 
 .. list-table::
    :header-rows: 1
 
    * - key
-     - result
+     - frozen levels
+     - ECO'd levels
    * - ``flat_timing``
-     - fail: setup -2.5 ps (func/SS), hold -23.8 ps (func/SS), -38.4 ps
-       (func/FF), -22.5 ps (shift/SS) and -9.1 ps (shift/FF), every driver
-       annotated
+     - pass: setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), 15,908 of
+       15,908 flops and SRAMs timed in every session, every driver annotated
+     - pass: setup +25.8 ps, hold +6.1 ps, 16,956 of 16,956 timed
    * - ``insertion_delay``
-     - pass: 528.1 ps from ``clk`` (limit 595) at a bank flop, 363.5 ps from
-       ``clk_reg`` (limit 714), all 15,889 sinks reached
+     - pass: 466.3 ps from ``clk`` (limit 595), 432.9 ps from ``clk_reg``
+       (limit 714)
+     - pass: 471.6 ps at ``u_bank5/kill[88]``, 432.9 ps
    * - ``scan_shift``
-     - pass, on the fourth top build (see below): the bank's chain of 1,625
-       flops, equal to the layout's order, and the top's eight chains of
-       1,986 to 1,990 flops, equal to the top's chain file
+     - pass: the bank's chain of 1,625 flops and the top's eight chains of
+       1,986 to 1,990, each equal to its chain file
+     - pass: 1,756 flops in the bank, 2,119 to 2,121 in each top chain
    * - ``four_state``
-     - pass: RTL and final netlists of both levels, 8 bank and 16 top control
-       outputs, no unknown sample
+     - pass: RTL and final netlists of both levels
+     - pass, with the frozen RTL and the ECO'd netlists (the script reads
+       ``rtl/``, not the patched copy)
    * - ``slvt_share``
-     - pass: bank 0.6% (50 of 8,404 cells), top 4.0% (514 of 12,716)
+     - pass: bank 0.5% (41 of 8,206 cells), top 0.4% (47 of 13,269)
+     - pass: bank 0.5% (45 of 9,138)
    * - ``floorplan_figures``
-     - fail, pending: aspect 1.39:1 (31% from 2:1). Channels 11.976 um and
-       utilization 52.8% pass.
+     - fail, pending: aspect 1.39:1 (31% from 2:1); channels 11.976 um and
+       utilization 52.8% pass
+     - the same
    * - ``ir_drop_total``
-     - fail: VSS 10.30% (bank 0.14%, top 10.15%). VDD 1.89% passes.
+     - pass: VSS 1.44% (bank 0.10%, top 1.33%)
+     - pass: VSS 1.51% (bank 0.14%, top 1.37%)
    * - ``clock_slew``
      - not applicable, no SDC sets ``set_max_transition -clock_path``
-
-The scan check was run again with the top's chain file compared, as
-``CHECKS_BUILD=build/h6/checks TOP_OUT=build/signoff/vma_fourth bash
-checks/scan_shift.sh``. ``build/signoff/vma_fourth`` is the sign-off run of
-the fourth top build, whose ``final.v`` is the same file as
-``build/vma/final.v``. Every pattern came out after exactly the chain's
-length with no wrong bit, in about four minutes. With the default
-``TOP_OUT``, ``build/signoff/vma`` holds an earlier top build, and the check
-fails at position 2 of all eight chains (``FAIL 8 of 8 chains differ from
-build/vma/scan_chains.txt``), as it should. With ``TOP_CHAIN`` set to a file
-that does not exist it prints ``FAIL vma, missing ...`` and fails.
-
-The failures of the flat run are these.
-
-- The worst hold, -38.4 ps at FF in func mode, is from ``rst_reg_sync``
-  (clocked by ``clk_reg``) into ``u_bank0/scan_in`` and the bank's first scan
-  flop. The top's own sign-off reports the same path at -35.7 ps.
-- In shift mode the worst hold at FF, -9.1 ps, is inside the top, from
-  ``u_egress_r.column_data[0][116]`` to ``u_egress_r.centre_data[116]``, and
-  the same path misses by as much in func mode.
-- The setup miss, -2.5 ps at SS, is from the port ``ing_valid`` to the enable
-  of ``u_ingress.u_icg_head``, and the hold misses at SS end at ``eyr_data``
-  outputs. All are port paths. The flat session took its port reference at a
-  mean ``clk`` arrival of 460.5 ps at SS, where the top's sign-off measures
-  363.1 ps, so these figures are not those of the top's own sign-off (see
-  Limits).
+     - the same

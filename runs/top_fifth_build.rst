@@ -184,3 +184,19 @@ unchanged), and a second full top run started while the bank's was still
 writing its folder failed the same check; the third, after it, passed.
 
 Not run on this build: ``signoff run --release``.
+
+Scan order and mutants
+----------------------
+
+The shift check now compares the top's eight chains with the top's chain
+file as it does the bank's chain, and fails on a file with two flops swapped
+(case ``scan_shift.top_order``); on this build all eight chains agree with
+``build/vma/scan_chains.txt``. Of the four mutant survivors, the scoreboard
+one is now killed by an ingress stall check in every run of the bench, and
+the arbiter and clock-gate ones by a monitor bench of its own, which the
+sign-off configurations list under ``[[extra_bench]]``. Both frozen levels'
+mutant checks in the full runs above caught 30 of 30 and 20 of 20 in control
+logic, 96.7% and 90.0% by the design's own bench alone. The arbiter mutants'
+effect at the ports was also checked on a copy of the bank pipeline model
+with the arbiter's choice left free (671,016 states, no error), as the
+verification note describes.

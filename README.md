@@ -35,11 +35,11 @@ timing view only, so every timing figure that rests on it is an estimate.
 | sign-off, `vma` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +25.8 ps, hold +8.1 ps, port skew 27.4 ps, worst slew 308.8 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
 | sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +46.6 ps, hold +4.8 ps, 131 new flops among 934 added cells | `signoff run signoff/vma_bank_eco.toml` |
 | sign-off, `vma_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 passed: setup +25.8 ps, hold +8.1 ps, drop 1.37%; no delay cell needed, the reserved-bit returns have 29.4 ps of hold | `signoff run signoff/vma_eco.toml` |
-| flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: @FLATECO@ | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
-| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: @INSECO@ | `insertion_delay` |
-| static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS) | sign-off runs and `ir_drop_total` |
-| SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top) | `slvt_share` |
-| scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: @SCANECO@ | `scan_shift` |
+| flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: setup +25.8 ps, hold +6.1 ps, all 16,956 timed | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
+| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: 471.6 ps (432.9 ps) | `insertion_delay` |
+| static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS); ECO'd levels 0.14%, 1.37%, 1.51% | sign-off runs and `ir_drop_total` |
+| SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top), the same on the ECO'd levels | `slvt_share` |
+| scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: 1,756 flops in the bank, 2,119 to 2,121 in each top chain | `scan_shift` |
 | no unknown control output after reset | none | 0 of 8 (bank) and 16 (top), RTL and netlists | `four_state` |
 | ECO'd bank's pins and outline | identical to the frozen bank's | pins, pin order, outline and the place of every kept cell unchanged; two tie cells removed | `frozen` in `signoff run signoff/vma_bank_eco.toml` |
 | killed primitives | pass the testbench | 12 of 12 runs and the monitor bench; 1,809 kills to both eyes in `kill` | `signoff run signoff/vma_eco.toml --only bench` |
