@@ -360,3 +360,10 @@ The first ECO top run failed ``frozen`` with "frozen.start is the final
 layout itself", since the database is unchanged. The configuration now
 compares it with the frozen top's DEF, which passes with 0 changes to pins,
 pin order and outline.
+
+Release bars
+------------
+
+``signoff run --release`` on the ECO'd levels, each with its own ``--out``:
+``SIGNOFF PASS vma_bank_eco: 30 passed`` and ``SIGNOFF PASS vma_eco: 31
+passed``.

@@ -44,3 +44,5 @@ top fourth build sign-off,vma,sign-off,22.3,0,5.1,0,0,2000.4,22 passed without d
 top fifth build,vma,global route,0.2,0,15.0,0,not run,2221.2,bank views derated for early clock-to-output; 522 return drivers to BUFx4f
 top fifth build,vma,detailed route,25.8,0,2.3,0,0,2221.2,extracted at FF alone; no swap; 1 delay cell; router's count 89 after the final route, all non-default rule spacing
 top fifth build sign-off,vma,sign-off,25.8,0,8.1,0,0,2047.3,full run; flat timing setup +25.8 ps hold +6.1 ps; own checks pass but the aspect
+late kill ECO,vma_bank_eco,sign-off,46.6,0,4.8,0,0,1354.1,934 cells added (131 flops); pins outline placement kept; every signal wire rerouted
+late kill ECO top,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,no delay cell needed; reserved-bit returns 29.4 ps of hold at FF

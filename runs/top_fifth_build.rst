@@ -200,3 +200,12 @@ logic, 96.7% and 90.0% by the design's own bench alone. The arbiter mutants'
 effect at the ports was also checked on a copy of the bank pipeline model
 with the arbiter's choice left free (671,016 states, no error), as the
 verification note describes.
+
+Release bars
+------------
+
+``signoff run --release`` on the same databases, each with its own
+``--out``: ``SIGNOFF PASS vma_bank: 29 passed`` and ``SIGNOFF PASS vma: 30
+passed``. At a release only the design's own bench counts for mutants, and
+the arbiter's same-word and turn mutants are listed as survivors there
+(96.7% and 90.0% against bars of 85% and 70%).

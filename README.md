@@ -55,8 +55,9 @@ timing view only, so every timing figure that rests on it is an estimate.
 
 Both frozen levels and both ECO'd levels are signed off: one full run of
 `signoff run` at each level, with nothing left out, gave SIGNOFF PASS, and
-the runs are recorded in [runs/signoff.csv](runs/signoff.csv). `vma_bank`
-also passed `signoff run --release`. The late kill is an ECO on the bank's
+the runs are recorded in [runs/signoff.csv](runs/signoff.csv). `signoff run
+--release` then passed at every level: `vma_bank` 29 passed, `vma` 30,
+`vma_bank_eco` 30 and `vma_eco` 31. The late kill is an ECO on the bank's
 signed-off routed database (scripts and patches in `eco/`), and the top with
 eight ECO'd banks needed no change beyond its SDC. Our own checks pass on both
 pairs of levels but one: the die aspect is 1.39:1 against about 2:1, because
@@ -65,10 +66,9 @@ a quarter, and one row of eight banks comes out at 4.66:1. It stands in
 [signoff/pending](signoff/pending).
 
 Release 1.0 is not declared. The figures above come from the cached builds,
-rebuilt stage by stage from the committed files; `make signoff` has not yet
-been run from a clean checkout with an empty cache, and `signoff run
---release` has not been run at `vma`, `vma_bank_eco` and `vma_eco`. The
-hand-off views of every level are built by `make handoff`.
+rebuilt stage by stage from the committed files, and `make signoff` has not
+yet been run from a clean checkout with an empty cache, which the release
+waits for. The hand-off views of every level are built by `make handoff`.
 
 CI runs `make test`: `signoff run --only lock,design,bench,mutants` at both
 frozen levels (with coverage at the top), the patched bench at both ECO'd
