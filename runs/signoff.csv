@@ -51,3 +51,21 @@ vma_bank_eco,setup_slack_ns,0.046606
 vma_bank_eco,synth_cells,7223
 vma_bank_eco,timed_endpoints,7844
 vma_bank_eco,wire_length_um,65983.1
+vma_eco,bench_latency_cycles,10
+vma_eco,bench_left_beats_per_kcycle,1000
+vma_eco,bench_right_beats_per_kcycle,1000
+vma_eco,bench_workload_end_ns,4219
+vma_eco,bench_workload_start_ns,19
+vma_eco,cell_area_um2,2047.25
+vma_eco,core_area_um2,56830.3
+vma_eco,die_area_um2,58937.1
+vma_eco,excepted_endpoints,8
+vma_eco,exceptions,6
+vma_eco,hold_slack_ns,0.008119
+vma_eco,max_delays_ns,12.829
+vma_eco,period_ns,0.943
+vma_eco,power_mw,87.1687
+vma_eco,setup_slack_ns,0.025801
+vma_eco,synth_cells,8416
+vma_eco,timed_endpoints,14494
+vma_eco,wire_length_um,305756
