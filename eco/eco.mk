@@ -73,7 +73,9 @@ $(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.spef $(ECO_BANK)/s
 	  CHAIN_ODB=$(ECO_BANK)/final.odb CHAIN_FILE=$(ECO_BANK)/scan_chain.txt)
 	@grep '^scan:' $(ECO_BANK)/logs/6_scan_trace.log
 
-$(ECO_BANK)/final.gds: $(ECO_BANK)/final.def $(FLOW_SCRIPTS)/stream.py
+$(ECO_BANK)/stamps/gds: $(ECO_BANK)/final.def flow-force
+	$(call flow_stamp,$(ECO_BANK)/final.def $(FLOW_SCRIPTS)/stream.py,$(BANK_LEFS) $(BANK_CELL_GDS))
+$(ECO_BANK)/final.gds: $(ECO_BANK)/stamps/gds
 	STREAM_LYT=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt STREAM_LEFS="$(BANK_LEFS)" \
 	  STREAM_GDS="$(BANK_CELL_GDS)" STREAM_DEF=$(ECO_BANK)/final.def STREAM_TOP=vma_bank \
 	  STREAM_GDS_OUT=$(@:.gds=.new.gds) klayout -b -r $(FLOW_SCRIPTS)/stream.py > $(ECO_BANK)/logs/6_stream.log 2>&1 || \

@@ -48,7 +48,7 @@ step function_vma verdict "$LOGS/function_vma.out" \
 # The patches on a copy of the sources, and the patched bench at both levels.
 step eco_src make eco-src
 step function_vma_bank_eco verdict "$LOGS/function_vma_bank_eco.out" \
-  signoff run signoff/vma_bank_eco.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci_function_vma_bank_eco
+  signoff run signoff/vma_bank_eco.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_function_vma_bank_eco
 step function_vma_eco verdict "$LOGS/function_vma_eco.out" \
   signoff run signoff/vma_eco.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci_function_vma_eco
 
@@ -56,14 +56,19 @@ step function_vma_eco verdict "$LOGS/function_vma_eco.out" \
 step flow_vma_bank make ci-flow THREADS="$THREADS"
 step floorplan_vma_bank make check-floorplan THREADS="$THREADS"
 
-# TOP NETLIST
+# NETLISTS THAT CI DOESN'T PLACE
 step synth_vma make top-synth THREADS="$THREADS"
+step synth_vma_bank_eco make bank-eco-synth THREADS="$THREADS"
 
 # CONSTRAINTS BEFORE ROUTING
 step early_vma_bank verdict "$LOGS/early_vma_bank.out" \
   signoff run signoff/vma_bank.toml --early build/vma_bank/3_1_global_place.odb -j "$THREADS" --out build/signoff/ci_early_vma_bank
 step early_vma verdict "$LOGS/early_vma.out" \
   signoff run signoff/vma.toml --early build/vma/synth.v -j "$THREADS" --out build/signoff/ci_early_vma
+step early_vma_bank_eco verdict "$LOGS/early_vma_bank_eco.out" \
+  signoff run signoff/vma_bank_eco.toml --early build/vma_bank_eco/synth.v -j "$THREADS" --out build/signoff/ci_early_vma_bank_eco
+step early_vma_eco verdict "$LOGS/early_vma_eco.out" \
+  signoff run signoff/vma_eco.toml --early build/vma/synth.v -j "$THREADS" --out build/signoff/ci_early_vma_eco
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
