@@ -10,6 +10,7 @@ signoff-checks:
 signoff-checks-eco:
 	@CHECK_THREADS=$(THREADS) BANK_OUT=build/signoff/vma_bank_eco TOP_OUT=build/signoff/vma_eco \
 	  BANK_CHAIN=build/vma_bank_eco/scan_chain.txt TOP_CHAIN=build/vma_eco/scan_chains.txt \
+	  BANK_DESIGN=designs/vma_bank_eco.json TOP_DESIGN=designs/vma_eco.json \
 	  CHECKS_BUILD=build/checks_eco bash checks/run_checks.sh
 
 $(addprefix check-,$(CHECK_NAMES)): check-%:

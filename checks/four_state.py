@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--view", required=True, choices=["rtl", "netlist"])
     parser.add_argument("--bank", help="the bank's final netlist")
     parser.add_argument("--top", help="the top's final netlist")
+    parser.add_argument("--design", help="the level's design file, designs/LEVEL.json unless given")
     parser.add_argument("--replace", action="append", default=[], help="RTL=COPY, a file to take in place of one")
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -109,13 +110,13 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     if args.view == "rtl":
-        files = json.load(open(f"designs/{args.level}.json"))["files"]
+        files = json.load(open(args.design or f"designs/{args.level}.json"))["files"]
         for entry in args.replace:
             original, _, copy = entry.partition("=")
             if original not in files:
                 raise ValueError(f"{original} is not an RTL file")
             files[files.index(original)] = copy
-        ports = rtl_ports(f"rtl/{args.level}.sv")
+        ports = rtl_ports(next(path for path in files if pathlib.Path(path).name == f"{args.level}.sv"))
         files = files + RTL_MODELS + MODELS
     else:
         module = netlist.read(args.top if args.level == "vma" else args.bank)[args.level]

@@ -13,7 +13,11 @@ mkdir -p "$out"
 # RTL, then the final netlists of the bank alone and of the top with its banks
 failed=0
 for level in vma_bank vma; do
-  timeout "$CHECK_TIMEOUT" python3 checks/four_state.py --level $level --view rtl --build "$out" || failed=1
+  design=$BANK_DESIGN
+  [ $level = vma ] && design=$TOP_DESIGN
+  need "$design"
+  timeout "$CHECK_TIMEOUT" python3 checks/four_state.py --level $level --view rtl --design "$design" --build "$out" \
+    || failed=1
 done
 for level in vma_bank vma; do
   if [ ! -r "$BANK_NETLIST" ] || { [ $level = vma ] && [ ! -r "$TOP_NETLIST" ]; }; then
@@ -25,7 +29,7 @@ for level in vma_bank vma; do
     --top "$TOP_NETLIST" --build "$out" || failed=1
 done
 if [ $failed = 0 ]; then
-  echo "$CHECK: PASS RTL and final netlists of both levels"
+  echo "$CHECK: PASS RTL ($BANK_DESIGN, $TOP_DESIGN) and final netlists of both levels"
 else
   echo "$CHECK: FAIL"
 fi
