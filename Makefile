@@ -13,7 +13,7 @@ include eco/eco.mk
 include eco/kill_top.mk
 include flow/handoff.mk
 
-.PHONY: all test signoff signoff-function
+.PHONY: all test signoff signoff-function release
 
 all: bank-final bank-views top-final
 
@@ -44,4 +44,14 @@ signoff:
 	signoff run signoff/vma_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) signoff-checks-eco || status=1; \
 	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# RELEASE BARS
+# After make signoff, each level against the release bars, in folders of their
+# own so that the sign-off runs that the tops read stay in place.
+release:
+	@status=0; \
+	for level in vma_bank vma vma_bank_eco vma_eco; do \
+	  signoff run signoff/$$level.toml --release -j $(THREADS) --out build/signoff/release_$$level || status=1; \
+	done; \
 	exit $$status
