@@ -46,3 +46,4 @@ top fifth build,vma,detailed route,25.8,0,2.3,0,0,2221.2,extracted at FF alone; 
 top fifth build sign-off,vma,sign-off,25.8,0,8.1,0,0,2047.3,full run; flat timing setup +25.8 ps hold +6.1 ps; own checks pass but the aspect
 late kill ECO,vma_bank_eco,sign-off,46.6,0,4.8,0,0,1354.1,934 cells added (131 flops); pins outline placement kept; every signal wire rerouted
 late kill ECO top,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,no delay cell needed; reserved-bit returns 29.4 ps of hold at FF
+release 1.0 clean checkout,vma,sign-off,25.8,0,8.1,0,0,2047.3,make signoff from a clean checkout of 72affee in 124 min; all four levels SIGNOFF PASS with every figure as cached; --release passes at every level

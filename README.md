@@ -22,9 +22,11 @@ cross the banks (orange), and the ports on the west, north and south edges
 
 Each row names the run that gave its figure. The frozen levels come from the
 frozen RTL (commit `6f5ce4f`), the bank's build of the freeze and the top's
-fifth build (runs/top_fifth_build.rst); the ECO'd levels from the late kill's
-patches in `eco/` on those databases (runs/eco.rst). The SRAM has a typical
-timing view only, so every timing figure that rests on it is an estimate.
+fifth build (runs/top_fifth_build.rst), and the ECO'd levels from the late
+kill's patches in `eco/` on those databases (runs/eco.rst). `make signoff`
+from a clean checkout of commit `72affee` gave every figure again
+(runs/release.rst). The SRAM has a typical timing view only, so every timing
+figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,30 +55,46 @@ timing view only, so every timing figure that rests on it is an estimate.
 
 ## Status
 
+Release 1.0 is commit `72affee`. `make signoff` from a clean checkout of it,
+with `build/` linked to an empty cache folder, exited 0 after 124 minutes on
+eight threads and gave the figures above (runs/release.rst).
+
 Both frozen levels and both ECO'd levels are signed off: one full run of
 `signoff run` at each level, with nothing left out, gave SIGNOFF PASS, and
 the runs are recorded in [runs/signoff.csv](runs/signoff.csv). `signoff run
---release` then passed at every level: `vma_bank` 29 passed, `vma` 30,
-`vma_bank_eco` 30 and `vma_eco` 31. The late kill is an ECO on the bank's
-signed-off routed database (scripts and patches in `eco/`), and the top with
-eight ECO'd banks needed no change beyond its SDC. Our own checks pass on both
-pairs of levels but one: the die aspect is 1.39:1 against about 2:1, because
-a bank at 53% is narrower than its SRAM is tall, the SRAM can't be turned by
-a quarter, and one row of eight banks comes out at 4.66:1. It stands in
-[signoff/pending](signoff/pending).
+--release` on the clean build then passed at every level: `vma_bank` 29
+passed, `vma` 30, `vma_bank_eco` 30 and `vma_eco` 31. The late kill is an
+ECO on the bank's signed-off routed database (scripts and patches in `eco/`),
+and the top with eight ECO'd banks needed no change beyond its SDC. Our own
+checks pass on both pairs of levels but one: the die aspect is 1.39:1
+against about 2:1, because a bank at 53% is narrower than its SRAM is tall,
+the SRAM can't be turned by a quarter, and one row of eight banks comes out
+at 4.66:1. It stands in [signoff/pending](signoff/pending).
 
-Release 1.0 is not declared. The figures above come from the cached builds,
-rebuilt stage by stage from the committed files, and `make signoff` has not
-yet been run from a clean checkout with an empty cache, which the release
-waits for. The hand-off views of every level are built by `make handoff`.
+Still open:
+
+- the die aspect above;
+- the ECO's detailed route reroutes every signal wire of the bank, not only
+  the changed nets, because the router stopped on pins without an access
+  point when the other wires were kept (runs/eco.rst);
+- the reference model counts a barrier as outstanding in `STATUS` from the
+  moment its end beat is accepted at the port, one step ahead of the block,
+  and the kill run reads `STATUS` only where the two agree
+  (doc/verification.rst).
+
+`make handoff` builds the hand-off views of every level in `build/handoff`:
+GDS, LEF, netlist, self-contained SDC, and Liberty and SPEF for each corner.
 
 CI runs `make test`: `signoff run --only lock,design,bench,mutants` at both
 frozen levels (with coverage at the top), the patched bench at both ECO'd
-levels, the flow through global placement of the bank with its constraint,
-macro and supply checks, the floorplan check, and `signoff run --early` at
-both frozen levels. `make signoff` rebuilds every level to GDS, the ECO'd ones
-included, runs the sign-off command at each level, our own checks on both
-pairs of levels and the hand-off views; it takes hours and runs outside CI.
+levels (with mutants in the bank and coverage at the top), the flow through
+global placement of the bank with its constraint, macro and supply checks,
+the floorplan check, and `signoff run --early` at all four levels (on the
+placed bank, and on the synthesized netlists of the others).
+
+`make signoff` rebuilds every level to GDS, the ECO'd ones included, and runs
+the sign-off command at each level, our own checks on both pairs of levels
+and the hand-off views. It takes hours and runs outside CI.
 
 ## Layout of the repository
 
@@ -115,6 +133,7 @@ files at `$FLOW_HOME/platforms/asap7`, which the flow reads where they lie.
 | `make bank-eco bank-eco-views`, `make top-eco` | the late kill as an ECO on the bank's routed database, its views, and the top with the ECO'd banks |
 | `make handoff` | GDS, LEF, netlist, SDC, and Liberty and SPEF per corner of all four levels, in `build/handoff` |
 | `make signoff` | every level to GDS, the sign-off command at each level, `make signoff-checks` and `make signoff-checks-eco`, then `make handoff` |
+| `make release` | after `make signoff`, `signoff run --release` at each level, in `build/signoff/release_*` |
 
 `build/` is a scratch folder. It can be a link to a cache outside the checkout,
 and every stage is redone when the content of its inputs changes.
