@@ -183,7 +183,8 @@ was signed off again on the new file (SIGNOFF PASS, 28 passed, figures
 unchanged), and a second full top run started while the bank's was still
 writing its folder failed the same check; the third, after it, passed.
 
-Not run on this build: ``signoff run --release``.
+``signoff run --release`` was run later on this build and on the clean rebuild
+of release 1.0, and passed both times (runs/eco.rst, runs/release.rst).
 
 Scan order and mutants
 ----------------------
