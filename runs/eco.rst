@@ -263,6 +263,18 @@ What failed on the way
   grew from 2,929 to 4,513 violations. We then cleared every signal wire,
   which routed clean at the first attempt. The price is that 5,920 frozen
   nets have new wires.
+- After release 1.0 we tried the route with the frozen wires kept once more,
+  with ``flow/study/eco_incremental_route.tcl`` on the release build's
+  ``eco_4_global_route.odb`` (8 threads). On each DRT-1231 it clears every
+  net on the cells within 2 um of the named pin and routes again in the same
+  session. The router stopped on ``ep_release_q[1]$_DFF_P_/D`` after 296 s
+  (311 nets cleared) and on ``pi_data[76]$_SDFF_PP0_/SI`` after 605 s (136
+  nets cleared), and the third route ran to its end after 1,077 s in all.
+  It did not converge. Its first pass had 6,471 violations, and it ended after
+  64 iterations with 3,057 (1,240 shorts, 1,152 end-of-line keep-outs, 358
+  metal spacings, 283 end-of-line spacings and 36 cut violations), against
+  none with every wire cleared. We did not trace where the violations lie,
+  and the committed ECO still clears every signal wire.
 - Without the split buffers, the kill decoder loaded a write pointer bit
   directly, and the frozen path from ``u_arbiter.wptr[6]`` to a slot gate
   fell from 46.6 to 3.8 ps of setup in the final stage's extracted report.
