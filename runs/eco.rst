@@ -271,9 +271,9 @@ What failed on the way
   (311 nets cleared) and on ``pi_data[76]$_SDFF_PP0_/SI`` after 605 s (136
   nets cleared), and the third route ran to its end after 1,077 s in all.
   It did not converge. Its first pass had 6,471 violations, and it ended after
-  64 iterations with 3,057 (1,240 shorts, 1,152 end-of-line keep-outs, 358
-  metal spacings, 283 end-of-line spacings and 36 cut violations), against
-  none with every wire cleared. We did not trace where the violations lie,
+  64 iterations with 3,057, against none with every wire cleared. Its
+  report lists 1,240 shorts, 1,152 end-of-line keep-outs, 358 metal
+  spacings, 283 end-of-line spacings, 36 cut violations and 2 rechecks. We did not trace where the violations lie,
   and the committed ECO still clears every signal wire.
 - Without the split buffers, the kill decoder loaded a write pointer bit
   directly, and the frozen path from ``u_arbiter.wptr[6]`` to a slot gate
