@@ -58,7 +58,7 @@ $(ECO_BANK)/eco_4_global_route.odb: $(ECO_BANK)/stamps/netlist $(ECO_BANK)/stamp
 	@grep '^eco:' $(ECO_BANK)/logs/eco_1_4_bank.log
 
 $(ECO_BANK)/stamps/route: flow-force
-	$(call flow_stamp,eco/eco_route.tcl $(BANK_BACK_END),$(FLOW_TOOLS))
+	$(call flow_stamp,eco/eco_route.tcl $(BANK)/final.odb $(BANK_BACK_END),$(FLOW_TOOLS))
 $(ECO_BANK)/eco_5_route.odb: $(ECO_BANK)/eco_4_global_route.odb $(ECO_BANK)/stamps/route
 	$(call eco_openroad,eco/eco_route.tcl,eco_5_route)
 	@grep '^route:' $(ECO_BANK)/logs/eco_5_route.log || true
