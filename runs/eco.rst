@@ -12,15 +12,18 @@ unchanged. The stages are in ``eco/eco.mk``:
   synthesis script into ``build/vma_bank_eco/synth.v``.
 - ``make bank-eco`` runs ``eco/eco_bank.tcl`` (netlist edit, placement,
   clock, scan, repair and incremental global route), ``eco/eco_route.tcl``
-  (detailed route), then the flow's final stage, chain trace and streaming
+  (detailed route around the frozen wires), then the flow's final stage, chain trace and streaming
   with ``BUILD_DIR`` and ``FINAL_SOURCE`` set to the ECO build.
 - ``make bank-eco-views`` writes the hand-off views one corner a session.
 
 Every stage follows content stamps, as in the flow, and an ``.odb`` is kept
 after each step (``eco_1_netlist``, ``eco_2_placed``, ``eco_3_repair``,
-``eco_4_global_route``, ``eco_5_route``, ``final``). All figures below are
-from the ECO run of 25 December 2026 unless they are marked as the bank's
-recorded sign-off run, which read the same ``build/vma_bank/final.odb``.
+``eco_4_global_route``, ``eco_5_route``, ``final``). The figures up to the
+global route are from the ECO run of 25 December 2026. Those of the detailed
+route and of sign-off are from the run of 26 December 2026, which routed
+around the frozen wires, unless they are marked as the 25 December run (every
+signal wire routed again) or as the bank's recorded sign-off run. All read
+the same ``build/vma_bank/final.odb``.
 
 Synthesis
 ---------
@@ -95,27 +98,35 @@ hold buffer.
 
    * - figure
      - bank's recorded run
-     - ECO run
+     - ECO, 25 December
+     - ECO, 26 December
    * - placed cells
      - 8,206
+     - 9,138
      - 9,138
    * - cell area
      - 1,225.8 um2
      - 1,354.1 um2
+     - 1,354.1 um2
    * - utilization
      - 56.95%
+     - 59.71%
      - 59.71%
    * - wire length
      - 60,304 um
      - 65,983 um
+     - 65,830 um
    * - cells added, removed, resized, moved
      -
      - 934, 2, 0, 0
-   * - nets rerouted
+     - 934, 2, 0, 0
+   * - nets rerouted, of 9,243
      -
      - 5,920
+     - 1,841
    * - power on the workload
      - 8.98 mW
+     - 9.25 mW
      - 9.25 mW
 
 Placement, clock and scan
@@ -143,19 +154,24 @@ flops went on 48 leaves, the farthest 18.4 um from its leaf buffer.
 
    * - figure
      - bank's recorded run
-     - ECO run
+     - ECO, 25 December
+     - ECO, 26 December
    * - mean latency at SS
      - 196.6 ps
      - 204.1 ps
+     - 204.2 ps
    * - skew
      - 25.0 ps
      - 28.0 ps
+     - 28.7 ps
    * - port skew at SS (limit 47.15 ps)
      - 13.3 ps
      - 14.0 ps
+     - 14.1 ps
    * - clock-pin slew at TT (limit 60 ps)
      - 14.9 ps
      - 19.8 ps, at ``kill[88]``
+     - 21.9 ps, at ``kill[88]``
 
 The new flops get a scan enable net of their own, from ``eco_scan_enable`` on
 the root of the bank's scan enable tree. Repair split it into 17 nets of
@@ -185,10 +201,30 @@ puts delay cells in front of a new endpoint under the margin, found none.
    eco: 264 new endpoints, setup 99.8 ps, hold 11.6 ps at global route
 
 The global route is incremental, and every net whose pins changed loses its
-wires. The detailed route then clears every signal wire (8,229 nets) and
-routes the whole bank from the guides, for the reason given below. It ended
-with ``Number of violations = 0`` after the seventh pass, in about 20 minutes
-on four threads.
+wires (1,013 nets). The detailed route keeps every other frozen wire but
+those of two kinds, which it clears first (the reasons are under "What
+failed on the way"):
+
+- 747 nets with a wire or a via on M1 or M2 over a new cell;
+- 2 nets whose M2 wire ends on an M2 flop pin exactly at a global route cell
+  boundary (``_00751_`` at ``pi_data[76]$_SDFF_PP0_/SI`` and ``net1567`` at
+  ``ep_release_q[1]$_DFF_P_/D``).
+
+That leaves 1,763 nets without wires and 7,480 with them. With wires in the
+design the router routes only the nets without wires in its first three
+passes. From the fourth pass on it may move a kept wire next to a violation,
+and it moved those of 91 nets. The route ended with ``Number of violations =
+0`` after the seventh pass, in 13.8 minutes on four threads:
+
+.. code-block:: text
+
+   route: 934 new cells, wires of 747 nets under them and 2 at a cell boundary cleared
+   route: 1763 nets to route, 7480 keep their wires
+   route: 91 kept nets moved by the router, 1854 nets routed in all
+
+Sign-off's ``frozen`` check counts 1,841 nets whose wires differ from the
+frozen bank's, against 5,920 on 25 December, when every signal wire (8,229
+nets) was cleared and the whole bank routed again from the guides.
 
 Timing before and after
 -----------------------
@@ -198,31 +234,45 @@ Timing before and after
 
    * - check
      - bank's recorded run
-     - ECO run
+     - ECO, 25 December
+     - ECO, 26 December
    * - setup, func, SS
      - +47.2
      - +46.6
+     - +44.3
    * - hold, func, SS
      - +29.6
      - +28.0
+     - +28.7
    * - setup, func, FF
      - +176.9
      - +176.3
+     - +175.3
    * - hold, func, FF
      - +3.9
      - +4.8
+     - +3.9
    * - setup, shift, SS
      - +5,704.2
      - +5,706.3
+     - +5,701.3
    * - hold, shift, FF
      - +3.9
      - +4.8
+     - +3.9
 
-The worst paths are frozen ones in both runs: setup from
-``u_arbiter.wptr[6]`` to the outer staging's slot gate, and hold into the
-SRAM's write data (``wd_in[78]`` after the ECO, ``wd_in[110]`` before). We
-read the new endpoints (the 131 D pins and both ports) in an STA session on
-the final database and SPEF, one corner a session:
+In the bank's recorded run and on 25 December the worst setup path runs from
+``u_arbiter.wptr[6]`` to the outer staging's slot gate. On 26 December it
+runs from the ``wr_valid`` port to the enable of the write data's clock gate
+(``u_pins.u_data_gate``). ``wr_valid`` feeds the new logic through its split
+buffer, so its net was routed again, while the wires of the arbiter's path
+stayed. The worst hold path is the frozen one into the SRAM's write data,
+``wd_in[110]`` with the same +3.9 ps as in the bank's recorded run, since its
+wires were kept (``wd_in[78]`` with +4.8 ps on 25 December).
+
+On the 25 December route we read the new endpoints (the 131 D pins and both
+ports) in an STA session on the final database and SPEF, one corner a
+session:
 
 .. code-block:: text
 
@@ -231,20 +281,28 @@ the final database and SPEF, one corner a session:
 
 The tightest new setup path is ``po_rsvd$_SDFF_PN0_`` to ``po_rsvd``, under
 the 600 ps port budget. That session was a one-off script, not a stage of
-the flow. The worst slew is now 224.3 ps (``eco_10851/A1``), against 320 ps.
+the flow, and it was not run on the 26 December route, whose new endpoints
+sign-off judges with all the others. The worst slew is 227.7 ps
+(``_10345_/A``) on 26 December and was 224.3 ps (``eco_10851/A1``) on
+25 December, against 320 ps.
 
 Sign-off
 --------
 
-``signoff run signoff/vma_bank_eco.toml -j 4 --out build/signoff/vma_bank_eco``
-passed every check but ``record``, since ``runs/signoff.csv`` had no row for
-the ECO'd bank. The same run with ``--record`` wrote its 17 figures:
+On 25 December ``signoff run signoff/vma_bank_eco.toml -j 4 --out
+build/signoff/vma_bank_eco`` passed every check but ``record``, since
+``runs/signoff.csv`` had no row for the ECO'd bank, and the same run with
+``--record`` wrote its 17 figures. On 26 December ``signoff run
+signoff/vma_bank_eco.toml --record -j 6`` judged the database routed around
+the frozen wires and wrote the figures again:
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 24 s
-   PASS  equiv        6 of 6 items passed, 54 s
-   PASS  gatesim      22 of 22 items passed, 449 s
+   PASS  frozen       5 of 5 items passed, 30 s
+   PASS  equiv        6 of 6 items passed, 34 s
+   PASS  routing      5 of 5 items passed, 148 s
+   PASS  gatesim      22 of 22 items passed, 282 s
+   PASS  drc          3 of 3 items passed, 341 s
    SIGNOFF PASS vma_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The configuration keeps the locked limits and the bank's modes and port
@@ -273,8 +331,65 @@ What failed on the way
   It did not converge. Its first pass had 6,471 violations, and it ended after
   64 iterations with 3,057, against none with every wire cleared. Its
   report lists 1,240 shorts, 1,152 end-of-line keep-outs, 358 metal
-  spacings, 283 end-of-line spacings, 36 cut violations and 2 rechecks. We did not trace where the violations lie,
-  and the committed ECO still clears every signal wire.
+  spacings, 283 end-of-line spacings, 36 cut violations and 2 rechecks.
+- On 26 December we traced both failures on that study's results.
+
+  - Of its 3,057 violations, 2,320 name a ``kill`` flop or a cell or net
+    with the ``eco_`` prefix, and all
+    but a few dozen lie between x 5 and 30 um and y 0 and 50 um, where the
+    new cells stand. From the sixth pass on each pass took no time and left
+    3,057. The new flops' M2 pins and obstructions lay under frozen M2
+    wires, and the router does not move a kept wire in its first three
+    passes. Clearing the 747 nets with a wire or via on M1 or M2 over a new
+    cell brought the count after the second pass from 4,429 down to about
+    400 (396 to 408 in the trials below).
+  - Both pins that DRT-1231 named are M2 pins of SDFHx1 flops, and the kept
+    wire of each ends on the pin exactly at a global route cell boundary
+    (cells of 0.57 um): at x = 17.100 um on ``ep_release_q[1]$_DFF_P_/D``,
+    whose access point is at x = 17.109 um, and at x = 9.120 um on
+    ``pi_data[76]$_SDFF_PP0_/SI``. A worker whose box ends at the boundary
+    takes the pin in by the wire's end, finds none of its access points
+    inside the box, and stops with DRT-1231. A scan of every kept net finds
+    these two and no other.
+
+  We then ran four routes on the release build's ``eco_4_global_route.odb``
+  with a copy of the route script whose clearing rule took a halo and a
+  list of layers from the environment, two at a time on seven threads each.
+  The copy is not committed. ``eco/eco_route.tcl`` holds the rule of trial
+  D.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - trial
+       - cleared: over a new cell
+       - cleared: at a cell boundary
+       - violations after each pass
+       - kept nets moved
+     * - A: M1 and M2, no halo
+       - 747
+       - none
+       - 3,181, 403, then DRT-1231 on ``ep_release_q[1]``
+       -
+     * - B: M1 to M3, 36 nm halo
+       - 1,188
+       - none
+       - 3,099, 408, then DRT-1231 on ``ep_release_q[1]``
+       -
+     * - D: M1 and M2, no halo
+       - 747
+       - 2
+       - 3,179, 396, 227, 12, 1, 1, 0 (545 s)
+       - 91
+     * - E: M1 to M3, 36 nm halo
+       - 1,188
+       - 2
+       - 3,099, 407, 211, 17, 3, 3, 0 (628 s)
+       - 62
+
+  D leaves the most frozen wires in place (840 frozen nets cleared or moved,
+  against 1,252 for E), so we took its rule. The route in ``make bank-eco``
+  on four threads gave the same count after every pass as trial D.
 - Without the split buffers, the kill decoder loaded a write pointer bit
   directly, and the frozen path from ``u_arbiter.wptr[6]`` to a slot gate
   fell from 46.6 to 3.8 ps of setup in the final stage's extracted report.
@@ -294,26 +409,20 @@ What failed on the way
 Open points
 -----------
 
-- Every signal wire of the bank was rerouted, so the frozen paths' timing
-  moved (setup -0.6 ps, hold at FF +0.9 ps). An ECO route that keeps the
-  untouched wires was not reached with this router.
+- The clearing rule at the cell boundary is written for M2 wires that end
+  in x, the direction of M2. A pin met by a wire that ends in y at a
+  boundary would not be found by it. None was in this bank, where the
+  router stopped on no other pin.
 - The left-over hold step with delay cells inserted none on this ECO, so
   that code path has not run here.
 - The tie cell ``_10345__1554``, without a load since the chain was stitched
   in the frozen bank, stays in place.
 - We did not count how many of the 693 copied gates duplicate logic that the
   bank already has.
-- The chain file was traced, but no shift simulation was run on the new
-  chain, and the top's flat timing with the new views was not run as part of
-  this work.
 - The configuration of the recorded run listed the monitor bench twice, a
   copy that has since been removed, so that bench ran twice in it.
-- The recorded database was routed before a comment-only correction of
-  ``eco/eco_route.tcl``. Its stamp has changed, so the next
-  ``make bank-eco`` routes the bank again, and the recorded figures then
-  need a new run.
-- Sign-off's DRC reads 16,014 markers in the stock classes that it does not
-  judge, against 15,205 for the frozen bank.
+- Sign-off's DRC reads 15,946 markers in the stock classes that it does not
+  judge (16,014 on 25 December), against 15,205 for the frozen bank.
 
 Late kill ECO: top
 ==================

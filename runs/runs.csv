@@ -47,3 +47,9 @@ top fifth build sign-off,vma,sign-off,25.8,0,8.1,0,0,2047.3,full run; flat timin
 late kill ECO,vma_bank_eco,sign-off,46.6,0,4.8,0,0,1354.1,934 cells added (131 flops); pins outline placement kept; every signal wire rerouted
 late kill ECO top,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,no delay cell needed; reserved-bit returns 29.4 ps of hold at FF
 release 1.0 clean checkout,vma,sign-off,25.8,0,8.1,0,0,2047.3,make signoff from a clean checkout of 72affee in 124 min; all four levels SIGNOFF PASS with every figure as cached; --release passes at every level
+ECO route trial A,vma_bank_eco,detailed route,not run,not run,not run,0,403 after pass 2,1354.1,frozen wires kept but 747 nets with M1 or M2 over a new cell; stopped on DRT-1231 at ep_release_q[1] D in pass 3
+ECO route trial B,vma_bank_eco,detailed route,not run,not run,not run,0,408 after pass 2,1354.1,as A with M3 and a 36 nm halo (1188 nets cleared); stopped on DRT-1231 at ep_release_q[1] D in pass 3
+ECO route trial D,vma_bank_eco,detailed route,not run,not run,not run,0,0,1354.1,as A and 2 nets ending on a pin at a global route cell boundary cleared; 0 violations after 7 passes in 545 s; 91 kept nets moved; rule adopted
+ECO route trial E,vma_bank_eco,detailed route,not run,not run,not run,0,0,1354.1,as B and the 2 boundary nets cleared; 0 violations after 7 passes in 628 s; 62 kept nets moved
+late kill ECO routed around frozen wires,vma_bank_eco,sign-off,44.3,0,3.9,0,0,1354.1,make bank-eco with the rule of trial D; 1841 nets rerouted against 5920; SIGNOFF PASS 29 passed
+late kill ECO top on the new bank,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,kill_top found no endpoint under 5 ps; SIGNOFF PASS 30 passed

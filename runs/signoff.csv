@@ -44,13 +44,13 @@ vma_bank_eco,core_area_um2,4658.14
 vma_bank_eco,die_area_um2,4870.89
 vma_bank_eco,excepted_endpoints,0
 vma_bank_eco,exceptions,2
-vma_bank_eco,hold_slack_ns,0.004824
+vma_bank_eco,hold_slack_ns,0.003909
 vma_bank_eco,period_ns,0.943
-vma_bank_eco,power_mw,9.24536
-vma_bank_eco,setup_slack_ns,0.046606
+vma_bank_eco,power_mw,9.24579
+vma_bank_eco,setup_slack_ns,0.044313
 vma_bank_eco,synth_cells,7223
 vma_bank_eco,timed_endpoints,7844
-vma_bank_eco,wire_length_um,65983.1
+vma_bank_eco,wire_length_um,65829.8
 vma_eco,bench_latency_cycles,10
 vma_eco,bench_left_beats_per_kcycle,1000
 vma_eco,bench_right_beats_per_kcycle,1000
@@ -64,7 +64,7 @@ vma_eco,exceptions,6
 vma_eco,hold_slack_ns,0.008119
 vma_eco,max_delays_ns,12.829
 vma_eco,period_ns,0.943
-vma_eco,power_mw,87.1687
+vma_eco,power_mw,87.167
 vma_eco,setup_slack_ns,0.025801
 vma_eco,synth_cells,8416
 vma_eco,timed_endpoints,14494
