@@ -66,7 +66,7 @@ build and on the ECO'd levels, in the run records "Top fifth build" and
    * - insertion delay from ``clk``, flat at SS with the late derate
      - 595 ps
      - 466.3 ps
-     - 471.6 ps
+     - 473.1 ps
    * - insertion delay from ``clk_reg``
      - 714 ps
      - 432.9 ps

@@ -244,9 +244,10 @@ The checks read the sign-off runs of the fifth top build and the bank of
 the freeze (``build/signoff/vma`` and ``build/signoff/vma_bank``, both SIGNOFF
 PASS) with ``make signoff-checks``, and those of the ECO'd levels
 (``build/signoff/vma_eco`` and ``build/signoff/vma_bank_eco``, both SIGNOFF
-PASS) with ``make signoff-checks-eco``. The figures below are those of
-``make signoff`` from a clean checkout of commit ``72affee``
-(runs/release.rst), which equal the cached builds' figures.
+PASS) with ``make signoff-checks-eco``. The frozen levels' figures are those
+of ``make signoff`` from a clean checkout of commit ``72affee``
+(runs/release.rst). The ECO'd levels' figures are from the cached build
+after the ECO's route around the frozen wires (runs/eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +258,16 @@ PASS) with ``make signoff-checks-eco``. The figures below are those of
    * - ``flat_timing``
      - pass: setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), 15,908 of
        15,908 flops and SRAMs timed in every session, every driver annotated
-     - pass: setup +25.8 ps, hold +6.1 ps, 16,956 of 16,956 timed
+     - pass: setup +25.8 ps, hold +4.6 ps (``u_bank0/kill[90]`` to
+       ``kill[88]``, func/FF), 16,956 of 16,956 timed
    * - ``insertion_delay``
      - pass: 466.3 ps from ``clk`` (limit 595), 432.9 ps from ``clk_reg``
        (limit 714)
-     - pass: 471.6 ps at ``u_bank5/kill[88]``, 432.9 ps
+     - pass: 473.1 ps at ``u_bank5/kill[88]``, 432.9 ps
    * - ``scan_shift``
      - pass: the bank's chain of 1,625 flops and the top's eight chains of
        1,986 to 1,990, each equal to its chain file
-     - pass: 1,756 flops in the bank, 2,119 to 2,121 in each top chain
+     - pass: 1,756 flops in the bank, 2,117 to 2,121 in each top chain
    * - ``four_state``
      - pass: RTL and final netlists of both levels
      - pass: the patched RTL and the ECO'd netlists

@@ -35,13 +35,13 @@ figure that rests on it is an estimate.
 | right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
 | sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record` |
 | sign-off, `vma` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +25.8 ps, hold +8.1 ps, port skew 27.4 ps, worst slew 308.8 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
-| sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +46.6 ps, hold +4.8 ps, 131 new flops among 934 added cells | `signoff run signoff/vma_bank_eco.toml` |
+| sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +44.3 ps, hold +3.9 ps, 131 new flops among 934 added cells, 1,841 of 9,243 nets routed again | `signoff run signoff/vma_bank_eco.toml` |
 | sign-off, `vma_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 passed: setup +25.8 ps, hold +8.1 ps, drop 1.37%; no delay cell needed, the reserved-bit returns have 29.4 ps of hold | `signoff run signoff/vma_eco.toml` |
-| flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: setup +25.8 ps, hold +6.1 ps, all 16,956 timed | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
-| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: 471.6 ps (432.9 ps) | `insertion_delay` |
+| flat timing across both levels, func and shift | no negative slack | setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), all 15,908 flops and SRAMs timed in both modes; ECO'd levels: setup +25.8 ps, hold +4.6 ps, all 16,956 timed | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
+| insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 466.3 ps (432.9 ps); ECO'd levels: 473.1 ps (432.9 ps) | `insertion_delay` |
 | static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.13%, top 1.33%, together 1.44% (VSS); ECO'd levels 0.14%, 1.37%, 1.51% | sign-off runs and `ir_drop_total` |
 | SLVT share | at most 28% at each level | 0.5% (bank), 0.4% (top), the same on the ECO'd levels | `slvt_share` |
-| scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: 1,756 flops in the bank, 2,119 to 2,121 in each top chain | `scan_shift` |
+| scan shift through every chain | every chain shifts | 1 chain in the bank (1,625 flops), 8 at the top (1,986 to 1,990), each in the order of its chain file; ECO'd levels: 1,756 flops in the bank, 2,117 to 2,121 in each top chain | `scan_shift` |
 | no unknown control output after reset | none | 0 of 8 (bank) and 16 (top), RTL and netlists | `four_state` |
 | ECO'd bank's pins and outline | identical to the frozen bank's | pins, pin order, outline and the place of every kept cell unchanged; two tie cells removed | `frozen` in `signoff run signoff/vma_bank_eco.toml` |
 | killed primitives | pass the testbench | 12 of 12 runs and the monitor bench; 1,809 kills to both eyes in `kill` | `signoff run signoff/vma_eco.toml --only bench` |
@@ -74,9 +74,6 @@ at 4.66:1. It stands in [signoff/pending](signoff/pending).
 Still open:
 
 - the die aspect above;
-- the ECO's detailed route reroutes every signal wire of the bank, not only
-  the changed nets, because the router stopped on pins without an access
-  point when the other wires were kept (runs/eco.rst);
 - the reference model counts a barrier as outstanding in `STATUS` from the
   moment its end beat is accepted at the port, one step ahead of the block,
   and the kill run reads `STATUS` only where the two agree
