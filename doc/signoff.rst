@@ -244,10 +244,9 @@ The checks read the sign-off runs of the fifth top build and the bank of
 the freeze (``build/signoff/vma`` and ``build/signoff/vma_bank``, both SIGNOFF
 PASS) with ``make signoff-checks``, and those of the ECO'd levels
 (``build/signoff/vma_eco`` and ``build/signoff/vma_bank_eco``, both SIGNOFF
-PASS) with ``make signoff-checks-eco``. The frozen levels' figures are those
-of ``make signoff`` from a clean checkout of commit ``72affee``
-(runs/release.rst). The ECO'd levels' figures are from the cached build
-after the ECO's route around the frozen wires (runs/eco.rst).
+PASS) with ``make signoff-checks-eco``. The figures below are those of
+``make signoff`` from a clean checkout of commit ``92df991``
+(runs/release.rst), which equal the cached builds' figures.
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,4 @@ ECO route trial D,vma_bank_eco,detailed route,not run,not run,not run,0,0,1354.1
 ECO route trial E,vma_bank_eco,detailed route,not run,not run,not run,0,0,1354.1,as B and the 2 boundary nets cleared; 0 violations after 7 passes in 628 s; 62 kept nets moved
 late kill ECO routed around frozen wires,vma_bank_eco,sign-off,44.3,0,3.9,0,0,1354.1,make bank-eco with the rule of trial D; 1841 nets rerouted against 5920; SIGNOFF PASS 29 passed
 late kill ECO top on the new bank,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,kill_top found no endpoint under 5 ps; SIGNOFF PASS 30 passed
+release 1.1 clean checkout,vma_eco,sign-off,25.8,0,8.1,0,0,2047.3,make signoff from a clean checkout of 92df991 in 118 min; all four levels SIGNOFF PASS with every figure as cached; ECO routed around the frozen wires

@@ -24,7 +24,7 @@ Each row names the run that gave its figure. The frozen levels come from the
 frozen RTL (commit `6f5ce4f`), the bank's build of the freeze and the top's
 fifth build (runs/top_fifth_build.rst), and the ECO'd levels from the late
 kill's patches in `eco/` on those databases (runs/eco.rst). `make signoff`
-from a clean checkout of commit `72affee` gave every figure again
+from a clean checkout of commit `92df991` gave every figure again
 (runs/release.rst). The SRAM has a typical timing view only, so every timing
 figure that rests on it is an estimate.
 
@@ -55,21 +55,28 @@ figure that rests on it is an estimate.
 
 ## Status
 
-Release 1.0 is commit `72affee`. `make signoff` from a clean checkout of it,
-with `build/` linked to an empty cache folder, exited 0 after 124 minutes on
-eight threads and gave the figures above (runs/release.rst).
+Release 1.1 is commit `ae1377f`. `make signoff` from a clean checkout of
+commit `92df991`, whose build inputs are the same (`ae1377f` adds run
+records and documents), with `build/` linked to an empty cache folder,
+exited 0 after 118 minutes on eight threads and gave the figures above, and
+`signoff run --release` ran from a checkout of `ae1377f` on that build
+(runs/release.rst). Release 1.1 differs from release 1.0 (commit `72affee`)
+in the ECO's detailed route, which now keeps the frozen bank's wires: 1,841
+of the bank's 9,243 nets have wires that differ from the frozen bank's,
+against 5,920 in release 1.0, which cleared every signal wire (runs/eco.rst).
 
 Both frozen levels and both ECO'd levels are signed off: one full run of
 `signoff run` at each level, with nothing left out, gave SIGNOFF PASS, and
 the runs are recorded in [runs/signoff.csv](runs/signoff.csv). `signoff run
 --release` on the clean build then passed at every level: `vma_bank` 29
-passed, `vma` 30, `vma_bank_eco` 30 and `vma_eco` 31. The late kill is an
-ECO on the bank's signed-off routed database (scripts and patches in `eco/`),
-and the top with eight ECO'd banks needed no change beyond its SDC. Our own
-checks pass on both pairs of levels but one: the die aspect is 1.39:1
-against about 2:1, because a bank at 53% is narrower than its SRAM is tall,
-the SRAM can't be turned by a quarter, and one row of eight banks comes out
-at 4.66:1. It stands in [signoff/pending](signoff/pending).
+passed, `vma` 30, `vma_bank_eco` 30 and `vma_eco` 31.
+The late kill is an ECO on the bank's signed-off routed database (scripts
+and patches in `eco/`), and the top with eight ECO'd banks needed no change
+beyond its SDC. Our own checks pass on both pairs of levels but one: the die
+aspect is 1.39:1 against about 2:1, because a bank at 53% is narrower than
+its SRAM is tall, the SRAM can't be turned by a quarter, and one row of
+eight banks comes out at 4.66:1. It stands in
+[signoff/pending](signoff/pending).
 
 Still open:
 
