@@ -261,14 +261,22 @@ Timing before and after
      - +4.8
      - +3.9
 
-In the bank's recorded run and on 25 December the worst setup path runs from
-``u_arbiter.wptr[6]`` to the outer staging's slot gate. On 26 December it
-runs from the ``wr_valid`` port to the enable of the write data's clock gate
-(``u_pins.u_data_gate``). ``wr_valid`` feeds the new logic through its split
-buffer, so its net was routed again, while the wires of the arbiter's path
-stayed. The worst hold path is the frozen one into the SRAM's write data,
-``wd_in[110]`` with the same +3.9 ps as in the bank's recorded run, since its
-wires were kept (``wd_in[78]`` with +4.8 ps on 25 December).
+The worst setup path at SS is the same in the bank's recorded run and on 26
+December: from the ``wr_valid`` port to the enable of the write data's clock
+gate (``u_pins.u_data_gate``), through ``hold1835`` and ``input1289``. Its
+input delay counts from the clock of a port register in the inner staging's
+gated tree (``pi_data[91]`` in the recorded run, ``pi_data[55]`` on 26
+December), and its end is a clock gate next to the root. With the 131 new
+flops on the tree, that register's clock comes 7.9 ps later and the gate's
+5.9 ps later, so the slack falls from +47.2 to +44.3 ps. The 25 December
+record named ``u_arbiter.wptr[6]`` to the outer staging's slot gate as the
+worst path in both runs. The reports of that run were overwritten. The
+frozen bank's sign-off report in the cached build, with the recorded +47.2
+ps, shows the ``wr_valid`` path, so that line was wrong at least for the
+frozen bank. The worst hold path is the frozen one
+into the SRAM's write data, ``wd_in[110]``, with the same +3.9 ps as in the
+recorded run, since its wires were kept (``wd_in[78]`` with +4.8 ps on 25
+December).
 
 On the 25 December route we read the new endpoints (the 131 D pins and both
 ports) in an STA session on the final database and SPEF, one corner a
