@@ -354,17 +354,22 @@ What failed on the way
   - Both pins that DRT-1231 named are M2 pins of SDFHx1 flops, and the kept
     wire of each ends on the pin exactly at a global route cell boundary
     (cells of 0.57 um): at x = 17.100 um on ``ep_release_q[1]$_DFF_P_/D``,
-    whose access point is at x = 17.109 um, and at x = 9.120 um on
-    ``pi_data[76]$_SDFF_PP0_/SI``. A worker whose box ends at the boundary
-    takes the pin in by the wire's end, finds none of its access points
-    inside the box, and stops with DRT-1231. A scan of every kept net finds
-    these two and no other.
+    whose preferred access point in the database is at x = 17.109 um, and at
+    x = 9.120 um on ``pi_data[76]$_SDFF_PP0_/SI``. As we read the router's
+    source, a worker whose box ends at the boundary takes the pin in by the
+    wire's end, finds none of its access points inside the box, and stops
+    with DRT-1231. We did not confirm this in a debug run of the router. A
+    scan of every net with wires finds these two and no other, and no route
+    that cleared them stopped again.
 
   We then ran four routes on the release build's ``eco_4_global_route.odb``
   with a copy of the route script whose clearing rule took a halo and a
   list of layers from the environment, two at a time on seven threads each.
   The copy is not committed. ``eco/eco_route.tcl`` holds the rule of trial
-  D.
+  D. A fifth run, C, was to clear the nets around each pin that the router
+  named and route again, as the study script does. After the first stop its
+  script did not find the instance by its escaped name and ended, and it
+  was not run again once the boundary rule had been found.
 
   .. list-table::
      :header-rows: 1
