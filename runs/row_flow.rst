@@ -476,7 +476,7 @@ same stage figures as the sixth run (``4_3_cts``: setup -3.4 ps, hold
 +4.3 ps on placement estimates), and the first global route had no
 overflow, with M7 at 5.75% of its resource. The released global route
 stage then repaired setup (-151.5 ps to -110.2 ps on the route's estimate)
-and hold (to -25.9 ps, 10 delay cells), legalized, and began its
+and hold (to -25.9 ps), legalized, and began its
 incremental route: 7,815 nets to reroute. That route could not clear its
 overflow and kept adding the nets of the congested areas to it, about 15
 minutes a round. The stage was stopped after 4 hours 15 minutes, in the
@@ -487,10 +487,35 @@ whole route after timing repair in place of the incremental one. A trial of
 it on the seventh run's tree database, in a scratch folder on 6 threads,
 gave the same repair figures; its first route took about 5 minutes with no
 overflow, but the whole route after repair (432,470 um against 380,091 um,
-with the repair's 455 slew buffers and 10 delay cells) ended its 50
+with the repair's 455 slew buffers and its delay cells) ended its 50
 iterations at 15 overflows, 5 on M4, 7 on M5 and 3 on M6, and stopped on
-GRT-0116 after about an hour in all. That route's limit is now 100
-iterations, which has not been run yet.
+GRT-0116 after about an hour in all. The hold repair's closing line
+(RSZ-0032) reports 10 hold buffers, which is the count of its last pass
+only. The eighth run's database holds 4,405 more cells named ``hold``
+after this stage than after the tree stage (6,416 against 2,011).
+
+Eighth run
+~~~~~~~~~~
+
+The eighth run (``make row-top-final FLOW_THREADS=8``) started from the
+seventh run's tree database, with the whole route after repair at a 15%
+adjustment in place of the released 25% and up to 100 iterations. The
+first route and the repair gave the seventh run's figures. The whole route
+after repair cleared its overflow::
+
+   M6              598113        103078           17.23%             0 /  0 /  0
+   M7              939524         35815            3.81%             0 /  0 /  0
+   Total          3490942        592820           16.98%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 377121 um
+
+Its wire length is 377,121 um, against 432,470 um for the trial's route at
+25%. The trunk's guides in this route run straight along the centre line
+on M6 (``clk_trunk_root_net`` from x = 18.8 um to 60.4 um at y = 85 um),
+while those of the first route still run the trunk root's wire round
+through the north band, as in the sixth run. So the hold repair, which
+reads the first route's estimate, sees the west half of the trunk about
+80 ps late at FF (``clk_trunk_west`` 110.2 ps on the first route against
+34.1 ps on placement estimates) and repairs against it.
 
 Release bars on the bank
 ------------------------

@@ -34,12 +34,17 @@ repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $setup_marg
 detailed_placement
 
 # WHOLE ROUTE AFTER REPAIR
-# With the router's default 50 iterations, a trial of this stage on the
-# seventh run's tree database ended this route at 15 overflows (GRT-0116),
-# against none for the first route. The limit here is 100; that has not
-# been run yet.
+# The hold repair adds about 4,400 buffers. With the router's default 50
+# iterations and the released 25% adjustment, a trial of this stage on the
+# seventh run's tree database ended this route at 15 overflows of one track
+# each (M4 5, M5 7, M6 3), in the north and south bands near the middle of
+# the row, with 22% of the resources used. The
+# route therefore takes 15% on every layer and 100 iterations, and any
+# overflow left is reported and left to the detailed router.
+set_global_routing_layer_adjustment $signal_layers 0.15
 utl::teeStringBegin
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt -verbose
 set route_log [utl::teeStringEnd]
 
 check_placement -verbose
