@@ -494,8 +494,8 @@ GRT-0116 after about an hour in all. The hold repair's closing line
 only. The eighth run's database holds 4,405 more cells named ``hold``
 after this stage than after the tree stage (6,416 against 2,011).
 
-Eighth run
-~~~~~~~~~~
+Eighth run: whole route after repair
+------------------------------------
 
 The eighth run (``make row-top-final FLOW_THREADS=8``) started from the
 seventh run's tree database, with the whole route after repair at a 15%
