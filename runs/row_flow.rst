@@ -501,7 +501,7 @@ The eighth run (``make row-top-final FLOW_THREADS=8``) started from the
 seventh run's tree database, with the whole route after repair at a 15%
 adjustment in place of the released 25% and up to 100 iterations. The
 first route and the repair gave the seventh run's figures. The whole route
-after repair cleared its overflow::
+after repair cleared its overflow in 19 extra iterations (3 minutes)::
 
    M6              598113        103078           17.23%             0 /  0 /  0
    M7              939524         35815            3.81%             0 /  0 /  0
@@ -516,6 +516,70 @@ through the north band, as in the sixth run. So the hold repair, which
 reads the first route's estimate, sees the west half of the trunk about
 80 ps late at FF (``clk_trunk_west`` 110.2 ps on the first route against
 34.1 ps on placement estimates) and repairs against it.
+
+A probe in a scratch session then ran the first route alone on the same
+tree database at 15% (``global_route``, then ``estimate_parasitics
+-global_routing``, 4 threads). It took 1 minute 18 seconds and 11 extra
+iterations, against 11 minutes and 29 at 25%, and its trunk guides run
+straight as well. On that route's estimate setup reads -30.4 ps against
+-151.9 ps, hold +4.1 ps against -93.5 ps, and no endpoint misses hold at
+FF, where the 25% route had 1,630. The 4,405 delay cells of the hold repair
+answer the first route's round trunk, not the design.
+
+The eighth run went on through detailed route (0 violations), extraction and
+the routed repair (7 split nets, 212 delay cells, 0 violations after its
+route), and the ECO stage read its extracted setup as -68.6 ps at SS. The
+worst path carries seven delay cells of the hold repairs::
+
+        1    1.1   27.5   62.7  530.6 ^ limit_pos[13]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+        1    1.1   14.6   32.9  563.5 ^ hold10675/Y (BUFx2_ASAP7_75t_R)
+        1    0.6   11.1   26.5  590.0 ^ hold7857/Y (BUFx2_ASAP7_75t_R)
+        1    1.0   13.2   26.2  616.2 ^ hold10676/Y (BUFx2_ASAP7_75t_R)
+        4    3.2   29.4   35.7  651.9 ^ hold6676/Y (BUFx2_ASAP7_75t_R)
+   ...
+                   15.0    0.0 1365.3 ^ left_grant_pos[15]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                                -68.6   slack (VIOLATED)
+
+The eighth run was stopped in its final stage, and the first route now
+takes 15% as well.
+
+Ninth run: both routes at 15%
+-----------------------------
+
+The ninth run ran the stages of ``make row-top-final`` from the tree
+database on, by hand in a scratch folder on 8 threads, with the committed
+scripts and the first route at 15%. The global route stage then took 7.5
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - eighth run (first route at 25%)
+     - ninth run (both at 15%)
+   * - first route: setup, hold (estimate)
+     - -151.9 ps, -93.5 ps
+     - -30.4 ps, +4.1 ps
+   * - setup repair, final worst
+     - -110.2 ps
+     - +2.1 ps
+   * - cells added by hold repair
+     - 4,405
+     - about 1,100
+   * - whole route after repair
+     - 377,121 um, 0 overflow
+     - 346,738 um, 0 overflow
+   * - stage summary: cells, cell area
+     - 27,271, 2,808.6 um2
+     - 23,632, 2,492.4 um2
+   * - extracted setup, hold after detailed route
+     - -68.6 ps (after the routed repair)
+     - +8.4 ps, -6.2 ps
+
+The log of the ninth run's global route stage was overwritten by a
+mistaken restart of the scratch script, which was stopped before it wrote
+a database; the figures above were read from it before that, and from the
+stage's summary.
 
 Release bars on the bank
 ------------------------

@@ -5,13 +5,17 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # GLOBAL ROUTE OF THE ONE-ROW TOP
-# As the released top's global route stage, but the route after timing
-# repair is a whole one. In the seventh run the released stage's
-# incremental route after its hold repair rerouted 7,815 nets, could not
-# clear its overflow, and kept adding the nets of the congested areas to
-# it, about 15 minutes a round; the stage was still running after four
-# hours. The first whole route of this top took about 5 minutes.
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# As the released top's global route stage, with two changes. Every route
+# here takes a 15% adjustment, against the released 25%. At 25% the first
+# route took the trunk root's wire round through the north band, and read
+# the west half of the trunk about 80 ps late at FF, so hold repair added
+# 4,405 delay cells that the design did not need. At 15% the trunk runs
+# straight along the centre line on M6.
+# The route after timing repair is a whole one. In the seventh run the
+# released stage's incremental route after its hold repair rerouted 7,815
+# nets, could not clear its overflow, and was still running after four
+# hours.
+set_global_routing_layer_adjustment $signal_layers 0.15
 pin_access
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -34,14 +38,7 @@ repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $setup_marg
 detailed_placement
 
 # WHOLE ROUTE AFTER REPAIR
-# The hold repair adds about 4,400 buffers. With the router's default 50
-# iterations and the released 25% adjustment, a trial of this stage on the
-# seventh run's tree database ended this route at 15 overflows of one track
-# each (M4 5, M5 7, M6 3), in the north and south bands near the middle of
-# the row, with 22% of the resources used. The
-# route therefore takes 15% on every layer and 100 iterations, and any
-# overflow left is reported and left to the detailed router.
-set_global_routing_layer_adjustment $signal_layers 0.15
+# Any overflow left is reported and left to the detailed router.
 utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt -verbose
