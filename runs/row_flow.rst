@@ -565,7 +565,7 @@ minutes:
      - +2.1 ps
    * - cells added by hold repair
      - 4,405
-     - about 1,100
+     - 1,114
    * - whole route after repair
      - 377,121 um, 0 overflow
      - 346,738 um, 0 overflow
