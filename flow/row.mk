@@ -233,9 +233,10 @@ row-top-place: $(ROW_TOP)/3_4_placed.odb
 row-top-final: $(ROW_TOP)/final.odb $(ROW_TOP)/final.gds $(ROW_TOP)/scan_chains.txt
 
 # A small picture of the routed top, as kept in runs/.
-row-top-picture-routed: $(ROW_TOP)/final.gds $(ROW_BANK)/final.def
+row-top-picture-routed: $(ROW_TOP)/final.gds $(ROW_TOP)/final.def $(ROW_BANK)/final.def
 	@mkdir -p $(ROW_TOP)/reports
 	PICTURE_GDS=$< PICTURE_PNG=$(abspath $(ROW_TOP)/reports/row_routed.png) PICTURE_WIDTH=900 \
+	  PICTURE_TRUNK_DEF=$(ROW_TOP)/final.def \
 	  PICTURE_SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef PICTURE_BANK_DEF=$(ROW_BANK)/final.def \
 	  klayout -b -r $(FLOW_SCRIPTS)/picture_top.py > $(ROW_TOP)/logs/picture_routed.log 2>&1
 .PHONY: row-top-picture-routed

@@ -53,13 +53,32 @@ for number in (40, 50):
     edge = pya.Region(top.bbox()) - pya.Region(top.bbox().enlarged(-1000, -1000))
     cell.shapes(layers["pins"]).insert((shapes & edge).sized(800))
 
+# CLOCK TRUNK
+# Drawn from the top's DEF where one is given, since the GDS has no net
+# names: the M6 and M7 wires of the trunk and its taps, widened to show.
+trunk_def = os.environ.get("PICTURE_TRUNK_DEF")
+if trunk_def:
+    layers["trunk"] = picture.layer(8, 0)
+    with open(trunk_def) as top_def:
+        text = top_def.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)) * source.dbu
+    half = round(0.5 / source.dbu)
+    nets = text[text.index("\nNETS "):]
+    for net in re.finditer(r"^    - (?:clk_trunk_|clk_tap_)\S+ .*?;$", nets, re.S | re.M):
+        segments = re.findall(r"M[67] \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", net.group(0))
+        for x0, y0, x1, y1 in segments:
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            box = pya.Box(round(int(x0) / scale), round(int(y0) / scale), round(int(x1) / scale), round(int(y1) / scale))
+            cell.shapes(layers["trunk"]).insert(box.enlarged(half, half))
+
 view = pya.LayoutView()
 view.show_layout(picture, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 styles = {1: ("#000000", 1), 2: ("#1f3b73", 1), 3: ("#9ecae1", 0), 4: ("#c7e9c0", 0),
-          5: ("#fdd0a2", 0), 6: ("#fdae6b", 0), 7: ("#d62728", 0)}
+          5: ("#fdd0a2", 0), 6: ("#fdae6b", 0), 7: ("#d62728", 0), 8: ("#6a3d9a", 0)}
 view.add_missing_layers()
 view.max_hier()
 for layer in view.each_layer():
