@@ -581,6 +581,61 @@ mistaken restart of the scratch script, which was stopped before it wrote
 a database; the figures above were read from it before that, and from the
 stage's summary.
 
+The routed repair split no net and added delay cells for 242 hold
+endpoints, and its router reached 0 violations. The ECO stage read setup
++8.3 ps and hold +10.8 ps and added no cell. The databases were then moved
+into ``build/vma_row``, where ``make row-top-final`` found every stage up to
+date but the stream and the chain file, and wrote those. ``signoff run
+signoff/vma_row.toml --record`` on that build::
+
+   PASS  electrical   13 of 13 items passed, 61 s
+   PASS  slack        30 of 30 items passed, 61 s
+   PASS  routing      5 of 5 items passed, 213 s
+   PASS  lvs          7 of 7 items passed, 289 s
+   PASS  ir           2 of 2 items passed, 332 s
+   PASS  drc          3 of 3 items passed, 651 s
+   SIGNOFF PASS vma_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+An earlier run on the same build had failed only on the four pending rows
+of the sixth run, whose checks now passed, so the rows were removed. The
+worst paths at SS and FF::
+
+   setup/func/SS: 0.008264 ns (at least 0), u_ingress.free_count[50]$_SDFFE_PN0P_/QN to u_ingress.u_icg_steer.u_cell/ENA
+   hold/func/FF: 0.006283 ns (at least 0), ing_data[18] to u_ingress.skid_data[18]$_DFF_P_/D
+   slew/func/SS: 0 pins over; worst _08518_/D 0.2697 ns (at most 0.32)
+   drop/VDD: 1.2821 % (at most 2), 8.97 mV at clk_trunk_east (218.808, 83.97)
+   drop/VSS: 1.5486 % (at most 2), 10.8 mV at u_bank7 (317.634, 84.264)
+
+``make signoff-checks-row`` on this build passed 7 of 8 checks::
+
+   flat_timing: FAIL func/SS setup 1.9 ps, hold -2.1 ps, 16956 of 16956 flops and SRAMs timed, 0 drivers unannotated, 0 partly
+   flat_timing: FAIL func/FF setup 211.8 ps, hold -0.2 ps, 16956 of 16956 flops and SRAMs timed, 0 drivers unannotated, 0 partly
+   insertion_delay: PASS clk latest 496.3 ps of 595 at u_ingress.steer_data[122]$_DFF_P_/CLK, 0 of 16832 sinks over
+   insertion_delay: PASS clk_reg latest 495.2 ps of 714 at u_regs.w_data[13]$_DFFE_PP_/CLK, 0 of 124 sinks over
+   ir_drop_total: PASS VSS 1.72% (bank 0.17%, top 1.55%), limit 3%
+   clock_slew: PASS vma/func/SS 25110 pins, worst 79.6 ps, limits {clk 80 clk_reg 80}, 0 over
+   signoff-checks: 8 checks: 7 passed, 1 failed, 0 open, 0 not applicable
+
+``scan_shift``, ``four_state``, ``slvt_share`` (0.5% SLVT at the top) and
+``floorplan_figures`` (2.00:1, channels 3.528 um, bank 52.5%) passed too.
+The straight trunk cleared both clock pins that were over 80 ps in the sixth
+run, and the flat setup miss of the sixth run is gone. Flat hold misses on
+the ingress data alone. The flat run takes the port budgets from the
+register nearest the mean arrival over both levels' registers, and that
+reference comes 15.7 ps earlier at SS than the top's own (380.3 ps against
+396.0 ps on the same path), so a port path at +13.6 ps in sign-off reads
+-2.1 ps flat::
+
+    380.3  380.3   clock network delay (propagated)
+      0.0  380.3 v input external delay
+      5.5  385.8 v ing_data[18] (in)
+   ...
+           491.9   data arrival time
+   ...
+           494.1   data required time
+   ...
+            -2.1   slack (VIOLATED)
+
 Release bars on the bank
 ------------------------
 
