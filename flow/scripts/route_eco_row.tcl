@@ -100,7 +100,20 @@ repair_design -slew_margin $route_eco_slew_margin -cap_margin $route_cap_margin
 set_max_transition 10000 [current_design]
 source flow/scripts/slow_edges_row.tcl
 puts "route_eco: [buffer_slow_edges {} route_eco_slew] buffers for slow edges"
+
+# INGRESS HOLD MARGIN
+# Flat timing takes the port budgets from the register nearest the mean
+# arrival over the registers of both levels. In the ninth run that reference
+# came 15.7 ps earlier at SS than the top's own, and the ingress data's hold,
+# +13.6 ps in sign-off, read -2.1 ps flat. Its setup had 300 ps to spare. So
+# the ingress inputs are repaired against a minimum input delay that is
+# earlier by route_eco_ingress_hold_ps, and the SDC's own delay is set back
+# afterwards.
+set ingress_in [get_ports {ing_valid ing_data[*] ing_rsvd}]
+set ingress_reference [at_mean_arrival clk]
+set_input_delay {*}$ingress_reference -min [expr {-$route_eco_ingress_hold_ps}] $ingress_in
 repair_timing -hold -hold_margin $route_eco_hold_margin_ps -setup_margin $setup_margin_ps
+set_input_delay {*}$ingress_reference -min 0 $ingress_in
 
 # PLACEMENT OF THE NEW CELLS
 # Every cell that was there before is held. A net is rerouted when a cell on

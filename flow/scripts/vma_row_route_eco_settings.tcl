@@ -7,4 +7,5 @@ set route_eco_split_cell BUFx12f_ASAP7_75t_L  ;# halfway along a long net
 # trial of the sixth run's routed database and added 2 delay cells, which
 # its final stage routes with the router's first pass only.
 set route_eco_hold_margin_ps 15
+set route_eco_ingress_hold_ps 20  ;# more on the ingress inputs, for the flat reference
 set route_eco_attempts 5        ;# routes, each after clearing a net whose pin had no access point
