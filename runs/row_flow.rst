@@ -636,6 +636,63 @@ reference comes 15.7 ps earlier at SS than the top's own (380.3 ps against
    ...
             -2.1   slack (VIOLATED)
 
+Tenth run: ingress hold margin
+------------------------------
+
+The routed repair now repairs the ingress inputs (``ing_valid``,
+``ing_data``, ``ing_rsvd``) against a minimum input delay 20 ps early,
+since their setup has about 300 ps to spare (+299.9 ps on ``ing_data[18]``
+in the ninth run's sign-off). The tenth run is ``make row-top-final
+FLOW_THREADS=8`` from the ninth run's detailed route: extraction, the
+routed repair (451 hold endpoints against 242, 307 more delay cells, 0
+violations after the route), the ECO (setup +8.8 ps, hold +10.5 ps, no cell)
+and the final stage, stream and chain file. ``signoff run
+signoff/vma_row.toml --record``::
+
+   setup/func/SS: 0.00882 ns (at least 0), u_ingress.free_count[50]$_SDFFE_PN0P_/QN to u_ingress.u_icg_steer.u_cell/ENA
+   hold/func/SS: 0.029643 ns (at least 0), eyl_bar to u_matcher.left_token_q$_SDFF_PN0_/D
+   hold/func/FF: 0.008181 ns (at least 0), eyl_bar to u_matcher.left_token_q$_SDFF_PN0_/D
+   slew/func/SS: 0 pins over; worst _08518_/D 0.2625 ns (at most 0.32)
+   drop/VSS: 1.5486 % (at most 2), 10.8 mV at u_bank7 (317.634, 84.264)
+   SIGNOFF PASS vma_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make signoff-checks-row`` then passed all eight checks::
+
+   flat_timing: PASS func/SS setup 1.0 ps, hold 14.9 ps, 16956 of 16956 flops and SRAMs timed, 0 drivers unannotated, 0 partly
+   flat_timing: PASS func/FF setup 212.0 ps, hold 1.9 ps, 16956 of 16956 flops and SRAMs timed, 0 drivers unannotated, 0 partly
+   insertion_delay: PASS clk latest 497.0 ps of 595 at u_ingress.steer_data[122]$_DFF_P_/CLK, 0 of 16832 sinks over
+   insertion_delay: PASS clk_reg latest 496.6 ps of 714 at u_regs.w_data[13]$_DFFE_PP_/CLK, 0 of 124 sinks over
+   ir_drop_total: PASS VSS 1.72% (bank 0.17%, top 1.55%), limit 3%
+   clock_slew: PASS vma/func/SS 25110 pins, worst 79.6 ps, limits {clk 80 clk_reg 80}, 0 over
+   signoff-checks: 8 checks: 8 passed, 0 failed, 0 open, 0 not applicable
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ninth run
+     - tenth run
+   * - sign-off setup, hold
+     - +8.3 ps, +6.3 ps
+     - +8.8 ps, +8.2 ps
+   * - flat setup, hold
+     - +1.9 ps, -2.1 ps
+     - +1.0 ps, +1.9 ps
+   * - cell area (sign-off)
+     - 2,264.9 um2
+     - 2,287.2 um2
+   * - own checks
+     - 7 of 8
+     - 8 of 8
+
+Flat setup (+1.0 ps, on a scan output at func/SS) and flat hold at FF
+(+1.9 ps) are thin. ``make handoff`` wrote the tenth run's views to
+``build/handoff/vma_row``, and ``runs/row_routed.png`` shows its routed
+top (``make row-top-picture-routed``), with the trunk drawn from the DEF.
+The tenth run started from the ninth run's detailed route, whose global
+route and detailed route ran by hand; a run of ``make row-top-final`` from
+the tree database on, with nothing moved in, has not been made.
+
 Release bars on the bank
 ------------------------
 

@@ -74,3 +74,4 @@ row top run 6 routed repair trial,vma_row,sign-off of electrical lvs routing and
 row top run 7 released global route,vma_row,global route,-110.2,not recorded,-25.9,not finished,not run,not recorded,"grid with M7 and M8 at 5.4 um; figures on the route's estimate after setup and hold repair; the incremental route after hold repair (7,815 nets) did not clear its overflow in 13 rounds and was stopped after 4 h 15 min"
 row top run 8 whole route at 15%,vma_row,ECO,-68.6,not recorded,14.8,0,0,2808.6,"first route at 25% took the trunk root round the north band, and hold repair on its estimate added 4,405 delay cells; whole route after repair at 15% cleared its overflow; worst routed path through seven delay cells; stopped in the final stage; area at global route"
 row top run 9 sign-off,vma_row,sign-off,8.3,0,6.3,0,0,2264.9,"both global routes at 15%; stages run by hand in a scratch folder with the committed scripts on 8 threads, then moved into build/vma_row, where make wrote the GDS and chain file; SIGNOFF PASS, 29 passed; drop VSS 1.55% and VDD 1.28%; worst slew 269.7 ps"
+row top run 10 sign-off,vma_row,sign-off,8.8,0,8.2,0,0,2287.2,"make row-top-final from the ninth run's detailed route, with 20 ps more hold margin on the ingress inputs in the routed repair (307 more delay cells); SIGNOFF PASS, 29 passed; make signoff-checks-row 8 of 8, flat setup +1.0 ps and hold +1.9 ps"

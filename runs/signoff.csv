@@ -91,16 +91,16 @@ vma_row,bench_left_beats_per_kcycle,1000
 vma_row,bench_right_beats_per_kcycle,1000
 vma_row,bench_workload_end_ns,4219
 vma_row,bench_workload_start_ns,19
-vma_row,cell_area_um2,2264.86
+vma_row,cell_area_um2,2287.24
 vma_row,core_area_um2,54703.7
 vma_row,die_area_um2,56871.1
 vma_row,excepted_endpoints,8
 vma_row,exceptions,6
-vma_row,hold_slack_ns,0.006283
+vma_row,hold_slack_ns,0.008181
 vma_row,max_delays_ns,12.829
 vma_row,period_ns,0.943
-vma_row,power_mw,92.6613
-vma_row,setup_slack_ns,0.008264
+vma_row,power_mw,92.8265
+vma_row,setup_slack_ns,0.00882
 vma_row,synth_cells,8416
 vma_row,timed_endpoints,14494
-vma_row,wire_length_um,313654
+vma_row,wire_length_um,316266

@@ -10,14 +10,15 @@ eight hardened copies of `vma_bank` (each with one 256x128 SRAM) under the top
 level `vma`. A derivative, `vma_bank_row` under `vma_row`, lays the same
 function with the late kill out in one row of eight tall banks, at 2:1.
 
-![vma routed](runs/top_routed.png)
+![vma_row routed](runs/row_routed.png)
 
-The routed top level, drawn from its GDS: eight bank outlines (dark blue) in
-two rows of four with their SRAMs against the east edge (light blue), the
-south row mirrored, the spine between the rows and the north and south strips
-with the top's own cells (green), the top's signal wires on M6 and M7 that
-cross the banks (orange), and the ports on the west, north and south edges
-(red).
+The routed one-row derivative top, drawn from its GDS (tenth run): eight
+tall bank outlines (dark blue) with their SRAMs against the outer edges
+(light blue), banks 0 to 3 upright and 4 to 7 mirrored, the west column and
+the north and south bands with the top's own cells (green), the top's
+signal wires on M6 and M7 (orange), the clock trunk along the row's centre
+line on M6 (purple), and the ports on the west, north and south edges
+(red). The released top's picture is runs/top_routed.png.
 
 ## Targets and results
 
@@ -57,18 +58,23 @@ figure that rests on it is an estimate.
 ### One-row derivative
 
 The derivative's figures, each with its run and the commit that made it.
-The bank is signed off. The top is routed but not signed off
-(runs/row_flow.rst).
+Both levels are signed off and our own checks pass on the pair
+(runs/row_flow.rst). The top's figures come from its tenth run, `make
+row-top-final` from the detailed route of the ninth run, whose global and
+detailed routes ran by hand with the committed scripts.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, `vma_bank_row` | SIGNOFF PASS | SIGNOFF PASS, 27 passed: setup +19.9 ps, hold +1.8 ps, drop 0.19% (VDD) | `signoff run signoff/vma_bank_row.toml --record` | `9b68fd8` |
-| sign-off, `vma_row` | SIGNOFF PASS | not signed off: timing passes at every corner and mode (`slack` 30 of 30), and `electrical` (22 pins over 320 ps of slew at SS, worst 639.6 ps), `lvs` (one short at an ECO cell), `routing` and `ir` (VSS 2.43% against 2%) fail | `signoff run signoff/vma_row.toml` | `7ecc6e6` |
+| sign-off, `vma_row` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +8.8 ps, hold +8.2 ps, drop 1.55% (VSS), worst slew 262.5 ps | `signoff run signoff/vma_row.toml --record` | `18536fc` |
 | die aspect | about 2:1, wide east-west | 2.00:1 (337.554 x 168.480 um, 56,871 um2) | `floorplan_figures` on the placed top | `094ab38` |
 | bank starting utilization | 53% | 52.5% | `floorplan_figures` | `9b68fd8` |
 | channels between banks | at most 12 um | 3.528 um | `floorplan_figures` | `094ab38` |
 | placed worst slack at SS, decision point | bank at least +113 ps, top at least +11 ps | bank +138.4 ps, top +20.5 ps | runs/row_decision.rst | `05e25d6` |
-| insertion delay | at most 595 ps (714 ps on `clk_reg`) | 543.1 ps and 497.1 ps on the routed top, flat across both levels | `make signoff-checks-row` on the sixth run | `7ecc6e6` |
+| insertion delay | at most 595 ps (714 ps on `clk_reg`) | 497.0 ps and 496.6 ps, flat across both levels | `make signoff-checks-row` on the tenth run | `18536fc` |
+| IR drop, both levels together | at most 3% per rail (1% bank, 2% top) | VDD 1.48%, VSS 1.72% | `make signoff-checks-row` on the tenth run | `18536fc` |
+| clock path slew | 80 ps at SS, the SDC's clock-path limit | 79.6 ps | `make signoff-checks-row` on the tenth run | `18536fc` |
+| flat timing across both levels | setup and hold met, every flop and SRAM timed | setup +1.0 ps, hold +1.9 ps, 16,956 of 16,956 timed | `make signoff-checks-row` on the tenth run | `18536fc` |
 | latency, throughput, killed primitives | as above | 10 cycles, 1000 and 1000 beats per kcycle, every run passes | bench of `signoff run signoff/vma_bank_row.toml` | `9b68fd8` |
 
 ## Status
@@ -94,31 +100,16 @@ beyond its SDC. Our own checks pass on both pairs of levels but one: the die
 aspect is 1.39:1 against about 2:1, because in two rows a bank at 53% is
 narrower than its SRAM is tall, and the SRAM can't be turned by a quarter.
 It stands in [signoff/pending](signoff/pending). The one-row derivative
-reaches 2.00:1 with taller, narrower banks.
+reaches 2.00:1 with taller, narrower banks, and both of its levels are
+signed off (`vma_bank_row` 27 passed, `vma_row` 29), with our own checks
+passing on the pair (`make signoff-checks-row`, 8 of 8). Its hand-off views
+are made by `make handoff`.
 
 Still open:
 
-- the one-row derivative's top. Its register trees are now built by group
-  and meet timing at sign-off, but the router takes some clock wires round
-  the first bank. The sixth run's sign-off failed slew on 22 routed nets,
-  one short and three other routing rules at the ECO's cells, and IR drop
-  on VSS (2.43% against 2%) over the east end bank (runs/row_flow.rst).
-  These four stand in signoff/pending with their figures. The flow now
-  lays M7 and M8 at twice the density (1.55% on VSS when the sixth run's
-  routed top was given that grid), and repairs slew and hold on the
-  extracted routed top before the ECO, with all the router's passes (on the
-  sixth run's routed top: no slew or routing fault, setup +6.8 ps and hold
-  +7.8 ps in sign-off). The seventh run, which builds both from the
-  committed scripts, has not reached sign-off: the released global route
-  stage's incremental route after its hold repair was still running after
-  four hours, and the row's global route stage (`global_route_row.tcl`)
-  now routes the whole top again after timing repair instead; in its one
-  trial that route ended at 15 overflows, and its iteration limit has been
-  raised but not yet tried. Our own checks on the
-  sixth run pass but two: flat timing reads -11.8 ps of setup at SS, and
-  two clock pins of the top are over 80 ps of slew (143.8 ps at the end of
-  the trunk wire that the router took round the first bank). Its hand-off
-  views have not been made;
+- a clean `make row-top-final` of the derivative top from its tree
+  database. Its signed-off build ran the global and detailed routes by hand
+  with the committed scripts, and make then ran the stages after them;
 - release 2.0, which needs `make signoff` from a clean checkout to give SIGNOFF
   PASS at all six levels; it has not been run;
 - the released levels' die aspect above, which the derivative reaches.
