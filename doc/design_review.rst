@@ -208,8 +208,8 @@ added rows D1 to D4.
        and repeaters in the channels. The farthest pin is 299.5 um away.
      - insertion estimate of 515.7 ps in the derivative's decision record;
        ``insertion_delay`` on the signed-off derivative (``make
-       signoff-checks-row``, ninth run): 496.3 ps to the latest pin, which is
-       a register of the top, and 495.2 ps on ``clk_reg``; ``clock_slew``
+       signoff-checks-row``, tenth run): 497.0 ps to the latest pin, which is
+       a register of the top, and 496.6 ps on ``clk_reg``; ``clock_slew``
        passes at 79.6 ps (runs/row_flow.rst)
    * - D2
      - A register stage on the write broadcast alone stages each beat one
@@ -220,12 +220,12 @@ added rows D1 to D4.
      - serious
      - No stage was added. At the derivative's last global route (ninth run)
        every setup path of the top met after repair (+2.1 ps), and sign-off
-       reads +8.3 ps, so every hop fits in one cycle on the released
-       pipeline. A stage would have come with its
-       matching stage, a restated round trip and the protocol models rerun.
+       reads +8.8 ps on the tenth run, so every hop fits in one cycle on the
+       released pipeline. A stage would have come with its matching stage, a
+       restated round trip and the protocol models rerun.
      - the bench runs ``workload`` and ``idle`` of the derivative (latency
        10, 1000 beats per kcycle per eye); SIGNOFF PASS of ``vma_row`` on the
-       ninth run, setup +8.3 ps at SS with no register added
+       tenth run, setup +8.8 ps at SS with no register added
    * - D3
      - A gate at about 5% of the period admits -47 ps at global placement,
        while the released bank lost 86 ps from global placement to sign-off,
