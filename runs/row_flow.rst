@@ -693,8 +693,8 @@ The tenth run started from the ninth run's detailed route, whose global
 route and detailed route ran by hand; a run of ``make row-top-final`` from
 the tree database on, with nothing moved in, has not been made.
 
-Release bars on the bank
-------------------------
+Release bars
+------------
 
 ``signoff run signoff/vma_bank_row.toml --release`` ran on the signed-off
 bank's build, from the working tree at commit ``b1fcf26`` while only the
@@ -703,10 +703,18 @@ top's tree scripts were being changed::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS vma_bank_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top's release run was not made, since the top is not signed off.
+``signoff run signoff/vma_row.toml --release --out
+build/signoff/release_vma_row`` ran on the tenth run's build, from the
+working tree at commit ``7ce130a``::
 
-Own checks run on the derivative
---------------------------------
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vma_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are release bars on the derivative's current builds, not release 2.0,
+which needs ``make signoff`` from a clean checkout.
+
+Own checks on the sixth run
+---------------------------
 
 ``make signoff-checks-row`` ran on the routed top of the sixth run (the
 database that the sign-off run above judged) and the signed-off bank::
