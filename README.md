@@ -102,8 +102,9 @@ narrower than its SRAM is tall, and the SRAM can't be turned by a quarter.
 It stands in [signoff/pending](signoff/pending). The one-row derivative
 reaches 2.00:1 with taller, narrower banks, and both of its levels are
 signed off (`vma_bank_row` 27 passed, `vma_row` 29), with our own checks
-passing on the pair (`make signoff-checks-row`, 8 of 8). Its hand-off views
-are made by `make handoff`.
+passing on the pair (`make signoff-checks-row`, 8 of 8). `signoff run
+--release` passes on both derivative levels' current builds (`vma_bank_row`
+28 passed, `vma_row` 30). Its hand-off views are made by `make handoff`.
 
 Still open:
 
