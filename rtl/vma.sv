@@ -330,6 +330,7 @@ module vma
   vma_regs u_regs (
     .clk_reg       (clk_reg),
     .rst_n         (rst_reg_sync),
+    .rst_n_async   (reg_rst_n),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),

@@ -4,6 +4,7 @@ module vma_regs
 (
   input  logic                clk_reg,
   input  logic                rst_n,          // synchronized register reset
+  input  logic                rst_n_async,    // register reset at the port
 
   input  logic                axi_awvalid,
   output logic                axi_awready,
@@ -45,6 +46,15 @@ module vma_regs
     rst_q <= rst_n;
   end
 
+  // RESPONSE VALIDS
+  // The kit's scan flops have no asynchronous reset, so both valids are gated
+  // with the port's reset to be low from the moment it falls, as AXI asks.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign axi_bvalid = bvalid_q & rst_n_async;
+  assign axi_rvalid = rvalid_q & rst_n_async;
+
   // WRITE CHANNEL
   logic        aw_taken;
   logic        w_taken;
@@ -71,7 +81,7 @@ module vma_regs
 
   assign aw_held_next = ~write_now & (aw_held | aw_taken);
   assign w_held_next  = ~write_now & (w_held | w_taken);
-  assign bvalid_next  = write_now | (axi_bvalid & ~axi_bready);
+  assign bvalid_next  = write_now | (bvalid_q & ~axi_bready);
 
   always_ff @(posedge clk_reg) begin
     if (!rst_q) begin
@@ -79,7 +89,7 @@ module vma_regs
       w_held      <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
-      axi_bvalid  <= 1'b0;
+      bvalid_q    <= 1'b0;
       axi_bresp   <= AXI_OKAY;
       scratch     <= '0;
     end else begin
@@ -87,7 +97,7 @@ module vma_regs
       w_held      <= w_held_next;
       axi_awready <= ~aw_held_next & ~bvalid_next;
       axi_wready  <= ~w_held_next & ~bvalid_next;
-      axi_bvalid  <= bvalid_next;
+      bvalid_q    <= bvalid_next;
       if (write_now) begin
         axi_bresp <= (write_word > LAST_WORD) ? AXI_SLVERR : AXI_OKAY;
       end
@@ -119,7 +129,7 @@ module vma_regs
   logic [31:0] read_value;
 
   assign ar_taken    = axi_arvalid & axi_arready;
-  assign rvalid_next = ar_taken | (axi_rvalid & ~axi_rready);
+  assign rvalid_next = ar_taken | (rvalid_q & ~axi_rready);
 
   always_comb begin
     read_value = '0;
@@ -139,12 +149,12 @@ module vma_regs
   always_ff @(posedge clk_reg) begin
     if (!rst_q) begin
       axi_arready <= 1'b0;
-      axi_rvalid  <= 1'b0;
+      rvalid_q    <= 1'b0;
       axi_rresp   <= AXI_OKAY;
       axi_rdata   <= '0;
     end else begin
       axi_arready <= ~rvalid_next;
-      axi_rvalid  <= rvalid_next;
+      rvalid_q    <= rvalid_next;
       if (ar_taken) begin
         axi_rresp <= (axi_araddr[11:2] > LAST_WORD) ? AXI_SLVERR : AXI_OKAY;
         axi_rdata <= read_value;

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Writes a copy of the register slave in which axi_rvalid is left out of the
+"""Writes a copy of the register slave in which the registered read valid is left out of the
 register reset, so it holds whatever it had before the reset."""
 
 import pathlib
 import sys
 
 source = pathlib.Path("rtl/vma_regs.sv").read_text()
-lost = source.replace("      axi_rvalid  <= 1'b0;\n", "", 1)
+lost = source.replace("      rvalid_q    <= 1'b0;\n", "", 1)
 if lost == source:
     sys.exit("four_state case: the reset of axi_rvalid was not found")
 out = pathlib.Path(sys.argv[1])
