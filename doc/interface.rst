@@ -178,14 +178,17 @@ falls at the port, so it is low when a core reset of the minimum length ends,
 and it rises between 5 and 8 cycles after ``rst_n`` rises. It falls when the skid buffer holds a
 beat that could not move on, which happens in two cases:
 
-- the next header's bank has no free entry, because both eyes have not yet taken
-  the packet that held it 128 packets of that bank earlier (128 x NUM_BANKS
-  packets of the stream);
+- the next header's bank has no free entry, because the packet that held it 128
+  packets of that bank earlier (128 x NUM_BANKS packets of the stream) has not
+  yet been launched on both links;
 - four barriers are outstanding and the next beat is a header. Ingress therefore
   always accepts a barrier's end beat.
 
 In either case the skid buffer may still take up to two more beats, which wait
-there until the stall ends.
+there until the stall ends. ``ing_ready`` rises again at the edge after the one
+that launches that packet's end beat on the later link, and at edge ``t + 3``
+for four barriers, where ``t`` is the edge that samples the token that retires
+the oldest.
 
 For this stall, a barrier counts from the acceptance of its header until it
 retires. ``STATUS`` counts it over a shorter span (section Barriers and tokens).
@@ -197,10 +200,11 @@ The left eye's link is described; the right eye's is the same with ``eyr_``.
 
 In every cycle with ``eyl_valid`` high the block drives one beat on
 ``eyl_data``, with ``eyl_last`` high on end beats. Beats come in stream order,
-each exactly once, with no gaps in the stream, and ``eyl_data``, ``eyl_last`` and
-``eyl_rsvd`` are zero in cycles with ``eyl_valid`` low and during a core reset.
-The raster core can't
-stall the link. It hands the block one credit for each beat of buffer space.
+each exactly once, with no gaps in the stream. ``eyl_valid`` is low from the
+sixth edge after ``rst_n`` falls at the port until the first beat after the
+reset, and ``eyl_data``, ``eyl_last`` and ``eyl_rsvd`` are zero whenever
+``eyl_valid`` is low. The raster core can't stall the link. It hands the block
+one credit for each beat of buffer space.
 
 - After a core reset the block holds zero credits and ``eyl_link_ready`` is low.
   ``eyl_link_ready`` falls within 6 cycles after ``rst_n`` falls at the port,
@@ -221,7 +225,9 @@ Latency
 On an idle block holding credits, a header accepted at edge 0 is on
 ``eyl_data`` and ``eyr_data`` after edge 10, so the latency is 10 cycles against
 the specification's limit of 12. While credits last and no barrier holds the
-eye back, every beat follows ten cycles after its own acceptance.
+eye back, every beat follows ten cycles after its own acceptance. A beat that
+waited in the skid buffer during a stall follows ten cycles after the edge at
+which ``ing_ready`` rises again, and the header that waited there follows nine.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -251,7 +257,9 @@ high on ``eyl_bar``, after it has received the barrier's end beat.
   edge or later counts.
 - A barrier retires in the cycle after it holds both tokens. Each eye can be
   sent at most up to the end beat of the oldest outstanding barrier, and beats
-  behind it only once the retirement has reached every bank.
+  behind it only once the retirement has reached every bank. If ``t`` is the
+  edge that samples the token that retires it, the first beat behind it is
+  granted at edge ``t + 5`` at the earliest and launched at ``t + 11``.
 - ``STATUS[18:16]`` counts a barrier from the edge at which the matcher takes
   its end beat until the edge that ends the cycle in which the barrier retires.
   The end beat passes the ingress input register, steering and the write
@@ -297,8 +305,8 @@ added to the frozen design by an ECO on the bank partition. Before it,
   on the links, and the geometry engine should drive it low there.
 - ``eyl_rsvd`` is high only on the end beat of a killed packet, in the same
   cycle as that beat's ``eyl_valid`` and ``eyl_last``. It is low on every
-  header, on every end beat that was not killed, in cycles with ``eyl_valid``
-  low and during a core reset. ``eyr_rsvd`` is the same for the right eye.
+  header, on every end beat that was not killed and in cycles with
+  ``eyl_valid`` low. ``eyr_rsvd`` is the same for the right eye.
 - Apart from the flag, a killed packet is handled like any other. Both beats go
   to both eyes in stream order with the normal timing, each spends a credit,
   and the entry is freed as usual. ``PACKETS``, ``LEFT_BEATS`` and
@@ -356,7 +364,8 @@ is taken when both its address and its data have been accepted, in either order
 or together, and its response follows in the next cycle. A read's data follows
 its address in the next cycle. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` come from registers. They fall within 4 cycles of ``clk_reg``
-after ``reg_rst_n`` falls and stay low until the register reset has ended.
+after ``reg_rst_n`` falls, stay low while the register reset lasts, and rise at
+the fourth ``clk_reg`` edge after ``reg_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +415,11 @@ returns the value held in the core domain at the ``clk`` edge that coincides
 with the ``clk_reg`` edge that accepts the read address. An event's edge is the
 ``clk`` edge at which it is seen at the ports: the edge that accepts a header,
 the edge that launches a beat on the link, or the edge that samples the token
-that retires a barrier. A read sampled at edge ``e`` counts every event at or
-before edge ``e - 2``, none after ``e``, and those at ``e - 1`` and ``e`` either
-way. ``RETIRED`` is the one exception. It shows a retirement two edges later
+that retires a barrier. For the credit fields of ``STATUS`` the events are the
+edge that samples a credit pulse and the grant that spends a credit, six edges
+before its beat is launched. A read sampled at edge ``e`` counts every event at
+or before edge ``e - 2``, none after ``e``, and those at ``e - 1`` and ``e``
+either way. ``RETIRED`` is the one exception. It shows a retirement two edges later
 than this rule, from a read four edges after the retirement's edge (section
 Barriers and tokens). Bits that the table does not name read as zero. The two
 low address bits are ignored. Writes to read-only registers are ignored and
@@ -442,8 +453,8 @@ port.
      - Clears ingress, banks, sequencers, matcher, counters and errors. Each link
        restarts at zero credits with ``eyl_link_ready`` low, and the geometry
        engine and both raster cores must be reset with the block. The register
-       domain keeps running; reads during the reset return the core domain's
-       reset values.
+       domain keeps running, and a read sampled from the seventh edge after
+       ``rst_n`` falls returns the core domain's reset values.
    * - ``reg_rst_n`` alone
      - 6 cycles of ``clk_reg``
      - Clears the AXI slave and ``SCRATCH``. Traffic runs on, and the counters
@@ -490,7 +501,8 @@ Where requests meet
    * - both eyes free the same entry
      - One free pulse.
    * - an AXI read and write of one register
-     - The read returns the value before the write.
+     - The read returns the value before the write. A read taken at a later
+       edge returns the written value.
    * - a credit pulse and a grant
      - The counter takes both, so it stays unchanged.
 

@@ -285,9 +285,10 @@ can be before the bank drives it.
 
 The model therefore delivers a released epoch to a bank only after every grant
 issued before the retirement has been served there. The plan meets this with
-one cycle to spare. A grant in the grant register at edge g is driven at g + 3,
-while a token counted on that grant retires the barrier at g + 1 at the
-earliest, and the epoch then passes three registers to the bank's pin register.
+no cycle to spare. A grant in the grant register at edge g is driven and
+checked at g + 3, while a token counted on that grant retires the barrier at
+g + 2 at the earliest, and the new epoch reaches the bank's pin register at
+g + 4, after the beat has been checked.
 These counts come from the planned pipeline and must be checked in the RTL.
 The testbench should send both spurious tokens in the first cycle in which they
 count, with the barrier's beats still on their way to the bank. The

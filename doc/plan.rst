@@ -189,11 +189,12 @@ The matcher holds up to four outstanding barriers with the stream position of
 each end beat. Both sequencers may grant up to the end beat of the oldest
 outstanding barrier. A token counts only once that eye has been granted the
 barrier's end beat, and any other is dropped and flagged. A retired barrier
-advances the released epoch, which passes three registers to every bank's pin
-register. The limit moves past the barrier on the edge on which the new epoch
-reaches the last of those pin registers, so the first grant behind the barrier
-reaches a bank three edges after its epoch did. With at most
-four outstanding barriers, the five epochs in flight are distinct modulo 8.
+advances the released epoch, which passes three registers, the matcher's, the
+mid-spine register and every bank's pin register. The limit moves past the
+barrier on the edge on which the new epoch reaches the last of those pin
+registers, so the first grant behind the barrier reaches a bank three edges
+after its epoch did. With at most four outstanding barriers, the five epochs in
+flight are distinct modulo 8.
 
 The protocol models gave three rules that the pipeline must keep:
 
@@ -530,10 +531,11 @@ stand as far apart as the 80 ps clock slew limit allows. Delay buffers then
 bring the bank pins to the latest pin, each gate's parts to its latest
 part, and each group's registers to the latest group's mean arrival, and
 the register branches or the taps take delay buffers until the registers
-meet the banks' arrival. The router still takes some clock wires that
-cross the first bank round through a band, and one of them leaves a trunk
-repeater at 143.8 ps of slew, so the top is not signed off yet
-(runs/row_flow.rst).
+meet the banks' arrival. Every global route takes a 15% layer adjustment,
+which keeps the trunk straight along the centre line, and the tenth run is
+signed off with 79.6 ps of clock-path slew at worst (run record "One-row
+derivative: full flow", sections "Ninth run: both routes at 15%" and "Tenth
+run: ingress hold margin").
 
 Pipeline
 ~~~~~~~~
