@@ -159,8 +159,9 @@ Top-level ports
      - scan chains, one through each bank
 
 Every input is sampled on the rising edge of its clock, and every output comes
-from a register. ``scan_out`` reads 0 in the RTL, since the chains are stitched
-in layout. Chain k enters bank k straight from ``scan_in[k]``, so that the bank's
+from a register, with ``axi_bvalid`` and ``axi_rvalid`` also gated by
+``reg_rst_n`` (section Registers). ``scan_out`` reads 0 in the RTL, since the
+chains are stitched in layout. Chain k enters bank k straight from ``scan_in[k]``, so that the bank's
 scan input is wired as in the RTL, and leaves the bank through about 360 of the
 top's flops to ``scan_out[k]``.
 
@@ -365,7 +366,11 @@ or together, and its response follows in the next cycle. A read's data follows
 its address in the next cycle. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` come from registers. They fall within 4 cycles of ``clk_reg``
 after ``reg_rst_n`` falls, stay low while the register reset lasts, and rise at
-the fourth ``clk_reg`` edge after ``reg_rst_n`` rises.
+the fourth ``clk_reg`` edge after ``reg_rst_n`` rises. ``axi_bvalid`` and
+``axi_rvalid`` are low from the moment ``reg_rst_n`` falls, without waiting for
+a ``clk_reg`` edge, and stay low until the response to the first write or read
+taken after the reset (AMBA AXI and ACE Protocol Specification, section A3.1.2,
+Reset).
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +476,13 @@ and both link readies are already low when ``rst_n`` rises. The geometry engine
 and the raster cores, reset with the block, therefore see the readies low when
 they leave reset and wait for them to rise. The register reset reaches the AXI
 ready registers on the fourth ``clk_reg`` edge, and 6 cycles leave margin for the
-synchronizer's first register to sample the reset late. A core reset of 8 cycles
-spans four ``clk_reg`` edges, so the register domain reads the cleared counters
-at least once. The first access after a reset ends is served: a beat offered in the cycle
-in which ``ing_ready`` first rises is accepted, and an AXI request offered in the
-first cycle in which the ready rises is taken.
+synchronizer's first register to sample the reset late. The AXI response valids
+do not wait for the tree, since the port itself gates them (section Registers).
+A core reset of 8 cycles spans four ``clk_reg`` edges, so the register domain
+reads the cleared counters at least once. The first access after a reset ends is
+served: a beat offered in the cycle in which ``ing_ready`` first rises is
+accepted, and an AXI request offered in the first cycle in which the ready rises
+is taken.
 
 Where requests meet
 -------------------
