@@ -55,6 +55,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
+      "+test=reg_reset_pending",
       "+test=registers",
       "+test=token_timing",
       "+test=credits"

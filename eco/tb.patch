@@ -607,7 +607,7 @@ diff -ruN a/tb/vma_tests.sv b/tb/vma_tests.sv
      check_registers();
    endtask
  
-@@ -1347,6 +1348,7 @@
+@@ -1420,6 +1421,7 @@
      case (test)
        "workload":   watchdog_cycles = 9000;
        "random":     watchdog_cycles = 40000;
@@ -615,7 +615,7 @@ diff -ruN a/tb/vma_tests.sv b/tb/vma_tests.sv
        default:      watchdog_cycles = 12000;
      endcase
  
-@@ -1357,7 +1359,12 @@
+@@ -1430,7 +1432,12 @@
      release_register_reset();
      release_core(0, 0);
  

@@ -126,10 +126,11 @@ module vma_axi_master (
 
   // WRITE
   // Address and data are raised after their own delays, in clk_reg cycles, so
-  // that either can come first. Returns with aborted set if a register reset cuts in.
+  // that either can come first. Returns with aborted set if a register reset cuts
+  // in. A ready_delay of 0 or more replaces the random one, as for a read.
   task automatic write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                        int address_delay, int data_delay,
-                       output logic [1:0] resp, output bit aborted);
+                       output logic [1:0] resp, output bit aborted, input int ready_delay = -1);
     int  cycles = 0;
     bit  address_up = 0, data_up = 0;
     aborted = 0;
@@ -163,7 +164,7 @@ module vma_axi_master (
     end
     awvalid <= 1'b0;
     wvalid <= 1'b0;
-    repeat ($urandom_range(ready_delay_max)) begin
+    repeat (ready_delay >= 0 ? ready_delay : $urandom_range(ready_delay_max)) begin
       @(negedge clk_reg);
       if (!reset_n) begin aborted = 1; return; end
     end

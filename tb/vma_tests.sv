@@ -1106,6 +1106,79 @@ module vma_tests;
     check_registers();
   endtask
 
+  // Judged 1 ps after each event, once the zero-delay logic has settled
+  function automatic void check_valids_low(string moment);
+    if (vma_tb.axi_bvalid || vma_tb.axi_rvalid)
+      error($sformatf("AXI response valid high (b %b, r %b) %s", vma_tb.axi_bvalid, vma_tb.axi_rvalid, moment));
+  endfunction
+
+  // Register reset phase_ps after the clk_reg edge that takes a read and a
+  // write. AXI asks for both valids low while the reset is asserted, from the
+  // moment it falls, so the responses that wait on their readies must drop.
+  task automatic reset_under_responses(int phase_ps);
+    @(posedge vma_tb.clk_reg);
+    #(phase_ps * 1ps);
+    if (!vma_tb.axi_bvalid || !vma_tb.axi_rvalid)
+      error($sformatf("read and write responses not both waiting (b %b, r %b) when reg_rst_n fell",
+                      vma_tb.axi_bvalid, vma_tb.axi_rvalid));
+    assert_register_reset();
+    #1ps;
+    check_valids_low("just after reg_rst_n fell");
+    for (int edge_index = 1; edge_index <= REG_RESET_CYCLES; edge_index++) begin
+      @(posedge vma_tb.clk_reg);
+      #1ps;
+      check_valids_low($sformatf("after clk_reg edge %0d, which samples reg_rst_n low", edge_index));
+    end
+    #((phase_ps - 1) * 1ps);
+    release_register_reset();
+  endtask
+
+  task automatic test_reg_reset_pending();
+    logic [31:0] data;
+    logic [1:0]  read_resp, write_resp;
+    bit          read_aborted, write_aborted;
+    int          phase_ps;
+    int          period_ps = vma_tb.low_ps + vma_tb.high_ps;
+
+    eye_profile(LEFT, 24, 20, 10);
+    eye_profile(RIGHT, 16, 20, 10);
+    traffic(100000, 10, 20, 4, 5);
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      watch_registers($urandom_range(200, 60));
+      write_register(ADDR_SCRATCH, $urandom | 32'h1);
+      phase_ps = iteration * period_ps + $urandom_range(period_ps - 50, 50);
+      info($sformatf("register reset %0d ps after the edge that takes a read and a write", phase_ps));
+
+      // Both readies held low well past the reset
+      fork
+        vma_tb.u_axi.read(ADDR_PACKETS, data, read_resp, read_aborted, 4 * REG_RESET_CYCLES);
+        vma_tb.u_axi.write(ADDR_SCRATCH, 32'hFFFF_FFFF, 4'hF, 0, 0, write_resp, write_aborted, 4 * REG_RESET_CYCLES);
+        begin
+          @(negedge vma_tb.clk_reg);
+          reset_under_responses(phase_ps);
+        end
+      join
+      if (!read_aborted || !write_aborted)
+        error("bench: a response was taken across the register reset");
+
+      // First access after the reset
+      if (iteration == 0) begin
+        read_register(ADDR_SCRATCH, data);
+        check_first_read();
+        if (data !== 32'h0)
+          error($sformatf("SCRATCH read %h after a register reset, expected 0", data));
+      end
+      else begin
+        write_register(ADDR_SCRATCH, 32'h5A3C_96E1);
+        check_first_write();
+        expect_register(ADDR_SCRATCH, scratch);
+      end
+    end
+    vma_tb.u_geometry.packets_left = 0;
+    settle();
+    check_registers();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] old;
@@ -1365,6 +1438,7 @@ module vma_tests;
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "both_reset": test_both_reset();
+      "reg_reset_pending": test_reg_reset_pending();
       "registers":  test_registers();
       "token_timing": test_token_timing();
       "credits":    test_credits();
