@@ -48,7 +48,6 @@
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
       "+test=kill",
       "+test=random +seed=1",
       "+test=random +seed=2",
@@ -56,6 +55,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
+      "+test=reg_reset_pending",
       "+test=registers",
       "+test=token_timing",
       "+test=credits"

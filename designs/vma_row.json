@@ -59,7 +59,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
       "+test=kill",
       "+test=random +seed=1",
       "+test=random +seed=2",
@@ -67,6 +66,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_reset",
+      "+test=reg_reset_pending",
       "+test=registers",
       "+test=token_timing",
       "+test=credits"
