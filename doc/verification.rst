@@ -48,6 +48,12 @@ Runs
    * - ``both_reset``
      - both resets in each phase of ``clk_reg`` and in three release orders
      - R2, R3
+   * - ``reg_reset_pending``
+     - a register reset that falls with a read and a write response both
+       waiting on low readies, once in each ``clk`` cycle of the ``clk_reg``
+       period; both valids low just after the fall and after each ``clk_reg``
+       edge that samples the reset, then an access on the first ready
+     - none (AMBA AXI and ACE Protocol Specification, section A3.1.2)
    * - ``registers``
      - every register on all 32 bits, counters against the bench's own count
        after traffic at full rate, byte strobes, ``SLVERR``, a read and a write
@@ -386,6 +392,12 @@ copy of the project. The first error of each run is given.
      - ``barrier``: "RETIRED read 38 at edge 3417, expected 39", the read
        aimed at ``t + 4``; both ``random`` runs and ``core_reset`` fail too,
        the other seven pass
+   * - ``reg_valids_registered.patch``
+     - ``axi_bvalid`` and ``axi_rvalid`` straight from their registers, without
+       the gating by ``reg_rst_n``
+     - ``reg_reset_pending``: "AXI response valid high (b 1, r 1) just after
+       reg_rst_n fell", and again after each of the next three ``clk_reg``
+       edges; every other run passes
    * - ``retired_count_early.patch``
      - the counter takes the retirement from the matcher's combinational
        retire term, so it shows from ``t + 3``
