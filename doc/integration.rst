@@ -169,14 +169,47 @@ VDD and 0.17% on VSS, so the two levels together drop 1.48% and 1.72%
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's GDS, LEF, netlist, SDC, and Liberty and
-SPEF for the slow, typical and fast corners (each corner's Liberty written in
-an OpenROAD session of its own) in ``build/handoff/LEVEL`` for ``vma_bank``,
-``vma``, ``vma_bank_eco``, ``vma_eco``, ``vma_bank_row`` and ``vma_row``. The
-SDC is written by the timer with plain values and sources no file. The views are written without the
-port's driving cell, which the timer would otherwise fold into every clock
-arc. The extraction rules are those of the kit's one corner, so each
-corner's SPEF is the same extraction.
+``make handoff`` gathers the views of every level in ``build/handoff/LEVEL``
+for ``vma_bank``, ``vma``, ``vma_bank_eco``, ``vma_eco``, ``vma_bank_row`` and
+``vma_row``. The constraints are those of the two modes that sign-off judges,
+functional (``func``) and scan shift (``shift``), and the Liberty is written in
+the functional mode. In the table, ``DESIGN`` is ``vma_bank`` at the three bank
+levels and ``vma`` at the three tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - contents
+   * - ``DESIGN_func.sdc``
+     - ``func``
+     - functional clocks and port budgets, ``scan_en`` held low
+   * - ``DESIGN_shift.sdc``
+     - ``shift``
+     - shift clocks and port budgets, ``scan_en`` held high
+   * - ``DESIGN_func_slow.lib``, ``DESIGN_func_typical.lib``,
+       ``DESIGN_func_fast.lib``
+     - ``func``
+     - timing model at SS, TT and FF
+   * - ``DESIGN_slow.spef``, ``DESIGN_typical.spef``, ``DESIGN_fast.spef``
+     - both
+     - parasitics
+   * - ``DESIGN.gds``, ``DESIGN.lef``, ``DESIGN.v``
+     - both
+     - layout, abstract and netlist
+
+Each corner's Liberty is written in an OpenROAD session of its own. The SDC is
+written by the timer with plain values and sources no file. It sets no units,
+so its times are in picoseconds, the time unit of the Liberty. The views are
+written without the port's driving cell, which the timer would otherwise fold
+into every clock arc. The extraction rules are those of the kit's one corner,
+so each corner's SPEF is the same extraction.
+
+The bank views in each bank's build folder (``views/``), on which the tops are
+built and signed off, are the flow's own. They are timed with ``scan_en`` free
+and a bound of ten periods on it, which neither sign-off mode reads, so they
+are not handed off.
 
 Raster core buffers
 -------------------
