@@ -27,8 +27,21 @@ $(TOP)/5_1_global_route.odb: $(TOP)/4_3_cts.odb $(TOP)/stamps/global_route
 
 $(TOP)/stamps/detail_route: flow-force
 	$(call flow_stamp,$(FLOW_SCRIPTS)/detail_route_top.tcl $(TOP_BACK_END),$(FLOW_TOOLS))
-$(TOP)/5_2_route.odb: $(TOP)/5_1_global_route.odb $(TOP)/stamps/detail_route
-	$(call flow_openroad,vma,detail_route_top.tcl,5_2_route)
+$(TOP)/5_2_detail.odb: $(TOP)/5_1_global_route.odb $(TOP)/stamps/detail_route
+	$(call flow_openroad,vma,detail_route_top.tcl,5_2_detail)
+	mv -f $(TOP)/5_2_route.odb $@
+
+# ROUTED REPAIR
+# Repeaters on register-tree nets with slow wires, and hold margin on the
+# ingress inputs, on the extracted routed top. Extraction runs in a session
+# of its own (extract_row.tcl, shared with the derivative).
+$(TOP)/stamps/route_eco: flow-force
+	$(call flow_stamp,$(FLOW_SCRIPTS)/extract_row.tcl $(FLOW_SCRIPTS)/route_eco_top.tcl \
+	  $(FLOW_SCRIPTS)/vma_route_eco_settings.tcl $(TOP_BACK_END),$(FLOW_TOOLS))
+$(TOP)/5_2_route.odb: export EXTRACT_STAGE := 5_2_detail
+$(TOP)/5_2_route.odb: $(TOP)/5_2_detail.odb $(TOP)/stamps/route_eco
+	$(call flow_openroad,vma,extract_row.tcl,5_2_extract)
+	$(call flow_openroad,vma,route_eco_top.tcl,5_2_route)
 
 # ECO ON THE ROUTED DATABASE
 # Extracts the routed top and writes the swaps and the delay cells for hold
