@@ -88,15 +88,43 @@ puts "route_eco: [llength $slow_clock_nets] register-tree nets over $route_eco_c
 
 # INGRESS HOLD MARGIN
 # The flow's ECO judges hold at FF on its own extraction and port reference,
-# which read the ingress inputs 7 ps better than sign-off. So the ingress
-# inputs are repaired against a minimum input delay that is earlier by
-# route_eco_ingress_hold_ps, and the SDC's own delay is set back afterwards.
-# Other endpoints are left to the flow's ECO.
+# and read the ingress valid's hold at the skid buffer 7 ps better than
+# sign-off (4.6 against -2.6 ps). So every register pin that an ingress
+# input reaches gets delay cells in front of it, one at a time, until it
+# meets hold against a minimum input delay that is earlier by
+# route_eco_ingress_hold_ps, while its setup slack stays above the spare.
+# Cells at the pin leave alone the shared input nets and the clock gate
+# enables behind them: repair_timing put its hold buffers on the valid's
+# input net, and the head clock gate's enable then missed setup by 12 ps.
 set ingress_in [get_ports {ing_valid ing_data[*] ing_rsvd}]
 set ingress_reference [at_mean_arrival clk]
 set_input_delay {*}$ingress_reference -min [expr {-$route_eco_ingress_hold_ps}] $ingress_in
-repair_timing -hold -hold_margin 0 -setup_margin $setup_margin_ps
+set hold_pins {}
+foreach path_end [find_timing_paths -from $ingress_in -path_delay min -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] in {D SI} && [$path_end slack] < 0} { lappend hold_pins $pin }
+}
+puts [format "route_eco: %d ingress endpoints under %d ps of hold margin" [llength $hold_pins] $route_eco_ingress_hold_ps]
+set hold_cells 0
+set hold_fixed 0
+foreach pin $hold_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  for {set step 0} {$step < $route_eco_hold_cells_max} {incr step} {
+    if {[get_property $pin slack_min] >= 0} break
+    if {[get_property $pin slack_max] < $route_eco_hold_setup_spare_ps} break
+    set cell [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell $route_eco_hold_cell \
+      -buffer_name ingress_hold_$hold_cells -net_name ingress_hold_${hold_cells}_net -location $location]]
+    [[$cell findITerm Y] getNet] rename ingress_hold_${hold_cells}_net
+    $cell rename ingress_hold_$hold_cells
+    incr hold_cells
+  }
+  if {[get_property $pin slack_min] >= 0} { incr hold_fixed }
+}
 set_input_delay {*}$ingress_reference -min 0 $ingress_in
+puts "route_eco: $hold_cells delay cells, $hold_fixed of [llength $hold_pins] ingress endpoints now meet the margin"
 
 # PLACEMENT OF THE NEW CELLS
 # Every cell that was there before is held. A net is rerouted when a cell on

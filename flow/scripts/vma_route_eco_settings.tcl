@@ -6,4 +6,7 @@
 set route_eco_clock_wire_ps 60
 set route_eco_clock_repeater BUFx12_ASAP7_75t_L
 set route_eco_ingress_hold_ps 20  ;# hold margin on the ingress inputs, over the SDC's minimum delay
+set route_eco_hold_cell HB1xp67_ASAP7_75t_R
+set route_eco_hold_cells_max 3    ;# at one pin
+set route_eco_hold_setup_spare_ps 150
 set route_eco_attempts 5        ;# routes, each after clearing a net whose pin had no access point
