@@ -121,6 +121,55 @@ if {[gap] > $clock_balance_ps && [record_swaps $trunk R]} {
 if {[gap] > $clock_balance_ps && [record_swaps $registers SL]} {
   lappend swaps "[llength $registers] register-tree buffers to SLVT"
 }
+
+# PORT REGISTER SKEW
+# Sign-off holds the registers on the core clock's port paths within 5% of
+# the period of their mean arrival. In the build after the register reset change, two
+# right-link registers on one leaf buffer stood 47.19 ps after the mean at
+# SS, against 47.15 ps. The leaf buffer of the latest such register takes
+# the SLVT flavour, one at a time, until every one lies within the limit
+# less a margin, or no leaf is left to swap.
+set port_registers {}
+set clk_outputs [get_ports -filter "direction == output" {ing_ready eyl_* eyr_*}]
+set clk_inputs [get_ports -filter "direction == input" {ing_* eyl_* eyr_*}]
+foreach start [get_fanin -to $clk_outputs -startpoints_only -only_cells] {
+  if {[string match SDFH* [get_property $start ref_name]]} { lappend port_registers [get_full_name $start]/CLK }
+}
+foreach end [get_fanout -from $clk_inputs -endpoints_only -only_cells] {
+  if {[string match SDFH* [get_property $end ref_name]]} { lappend port_registers [get_full_name $end]/CLK }
+}
+# Registers behind the ingress clock gates arrive later by the gate's delay,
+# and are left out.
+set port_registers [lmap pin [lsort -unique $port_registers] {
+  if {![string match clknet_*clk_regs [get_full_name [get_nets -of_objects [get_pins $pin]]]]} continue
+  set pin
+}]
+set port_skew_margin_ps 5
+set port_skew_limit_ps [expr {0.05 * $clock_period_ps - $port_skew_margin_ps}]
+set leaf_swaps 0
+while {1} {
+  set mean [mean_arrival $port_registers]
+  set latest ""
+  set latest_arrival 0
+  foreach pin $port_registers {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  if {$latest_arrival - $mean <= $port_skew_limit_ps} break
+  set leaf [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $latest]] -filter "direction == output"]]]
+  set before [$leaf getMaster]
+  swap_flavour $leaf SL
+  if {[$leaf getMaster] eq $before} break
+  puts $channel "\[\$block findInst [list [$leaf getName]]\] swapMaster \[\[ord::get_db\] findMaster [[$leaf getMaster] getName]\]"
+  incr leaf_swaps
+}
+puts [format "eco: %d port registers, latest %.1f ps after their mean, limit %.1f ps, %d leaf buffers to SLVT" \
+  [llength $port_registers] [expr {$latest_arrival - $mean}] $port_skew_limit_ps $leaf_swaps]
+if {$leaf_swaps} { lappend swaps "$leaf_swaps leaf buffers to SLVT" }
+
 close $channel
 puts [format "eco: %s, interface registers now %.1f ps after the banks, setup %.1f ps, hold %.1f ps" \
   [expr {[llength $swaps] ? [join $swaps " and "] : "no swap"}] [gap] \
