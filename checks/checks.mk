@@ -6,11 +6,14 @@ CHECK_NAMES := flat_timing insertion_delay scan_shift four_state slvt_share floo
 signoff-checks:
 	@CHECK_THREADS=$(THREADS) bash checks/run_checks.sh
 
-# The same checks on the ECO'd levels, from their own sign-off runs.
+# The same checks on the ECO'd levels, from their own sign-off runs and with
+# the SDCs that those runs read. The top's is the patched copy, in which the
+# banks' kill returns are free.
 signoff-checks-eco:
 	@CHECK_THREADS=$(THREADS) BANK_OUT=build/signoff/vma_bank_eco TOP_OUT=build/signoff/vma_eco \
 	  BANK_CHAIN=build/vma_bank_eco/scan_chain.txt TOP_CHAIN=build/vma_eco/scan_chains.txt \
 	  BANK_DESIGN=designs/vma_bank_eco.json TOP_DESIGN=designs/vma_eco.json \
+	  BANK_SDC=flow/sdc/vma_bank.sdc TOP_SDC=build/eco/src/flow/sdc/vma.sdc \
 	  CHECKS_BUILD=build/checks_eco bash checks/run_checks.sh
 
 # The same checks on the one-row derivative, with its own constraints and
@@ -21,7 +24,7 @@ signoff-checks-row:
 	  BANK_CHAIN=build/vma_bank_row/scan_chain.txt TOP_CHAIN=build/vma_row/scan_chains.txt \
 	  BANK_DESIGN=designs/vma_bank_row.json TOP_DESIGN=designs/vma_row.json \
 	  BANK_SDC=build/row/src/flow/sdc/vma_bank.sdc TOP_SDC=build/row/src/flow/sdc/vma.sdc \
-	  CHECK_SDC=build/row/src/flow/sdc/vma.sdc TOP_ODB=build/vma_row/final.odb \
+	  TOP_ODB=build/vma_row/final.odb \
 	  BANK_ODB=build/vma_bank_row/final.odb SCAN_ODB=build/vma_bank_row/2_1_scan.odb \
 	  CHECKS_BUILD=build/checks_row bash checks/run_checks.sh
 

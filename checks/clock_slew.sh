@@ -2,8 +2,6 @@
 set -uo pipefail
 CHECK=clock_slew
 source checks/common.sh
-BANK_SDC=${BANK_SDC:-flow/sdc/vma_bank.sdc}
-TOP_SDC=${TOP_SDC:-flow/sdc/vma.sdc}
 need "$BANK_SDC" "$TOP_SDC"
 
 # Only an SDC that sets set_max_transition -clock_path gives a limit to check.

@@ -4,8 +4,7 @@ set corner [string tolower $::env(CHECK_CORNER)]
 set bank_netlist $::env(BANK_NETLIST)
 set top_netlist $::env(TOP_NETLIST)
 set flat_spef $::env(FLAT_SPEF)
-set top_sdc flow/sdc/vma.sdc
-if {[info exists ::env(CHECK_SDC)]} { set top_sdc $::env(CHECK_SDC) }
+set top_sdc $::env(CHECK_SDC)
 foreach file [list $bank_netlist $top_netlist $flat_spef $top_sdc] {
   if {![file readable $file]} { error "missing $file" }
 }

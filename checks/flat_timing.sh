@@ -3,7 +3,8 @@ set -uo pipefail
 CHECK=flat_timing
 source checks/common.sh
 need_tool sta python3
-need "$BANK_NETLIST" "$TOP_NETLIST"
+export CHECK_SDC=${CHECK_SDC:-$TOP_SDC}
+need "$BANK_NETLIST" "$TOP_NETLIST" "$CHECK_SDC"
 out=$CHECKS_BUILD/flat_timing
 mkdir -p "$out"
 rm -f "$out"/*.log

@@ -3,7 +3,8 @@ set -uo pipefail
 CHECK=insertion_delay
 source checks/common.sh
 need_tool sta python3
-need "$BANK_NETLIST" "$TOP_NETLIST"
+export CHECK_SDC=${CHECK_SDC:-$TOP_SDC}
+need "$BANK_NETLIST" "$TOP_NETLIST" "$CHECK_SDC"
 out=$CHECKS_BUILD/insertion_delay
 mkdir -p "$out"
 log=$out/func_SS.log
