@@ -32,7 +32,8 @@ for mode in func shift; do
     line=$(grep -E "^flat: $mode/$corner setup " "$log")
     annotation=$(grep -E "^flat: $mode/$corner annotation " "$log")
     clocking=$(grep -E "^flat: $mode/$corner endpoints " "$log")
-    if [ -z "$line" ] || [ -z "$annotation" ] || [ -z "$clocking" ]; then
+    constants=$(grep -E "^flat: $mode/$corner constants " "$log")
+    if [ -z "$line" ] || [ -z "$annotation" ] || [ -z "$clocking" ] || [ -z "$constants" ]; then
       echo "$CHECK: FAIL $mode/$corner did not finish: $(grep -E '^Error|^error' "$log" | head -1) (see $log)"
       failed=1
       continue
@@ -40,12 +41,15 @@ for mode in func shift; do
     read -r setup hold <<<"$(sed -E 's/.* setup (\S+) ps hold (\S+) ps/\1 \2/' <<<"$line")"
     read -r loaded partial <<<"$(sed -E 's/.* annotation ([0-9]+) loaded .*, ([0-9]+) partly .*/\1 \2/' <<<"$annotation")"
     read -r clocked total unclocked <<<"$(sed -E 's/.* endpoints ([0-9]+) of ([0-9]+) .*, ([0-9]+) not/\1 \2 \3/' <<<"$clocking")"
+    read -r bank_pins held names <<<"$(sed -E 's/.* constants ([0-9]+) bank pins, .*, ([0-9]+) held ?(.*)/\1 \2 \3/' <<<"$constants")"
     verdict=PASS
     if [ "$unclocked" != 0 ] || [ "$total" = 0 ]; then verdict=FAIL; fi
     if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then verdict=FAIL; fi
     if [ "$loaded" != 0 ] || [ "$partial" != 0 ]; then verdict=FAIL; fi
+    # A bank pin held by a case value hides paths from the endpoint count.
+    if [ "$held" != 0 ] || [ "$bank_pins" = 0 ]; then verdict=FAIL; fi
     [ $verdict = FAIL ] && failed=1
-    echo "$CHECK: $verdict $mode/$corner setup $setup ps, hold $hold ps, $clocked of $total flops and SRAMs timed, $loaded drivers unannotated, $partial partly"
+    echo "$CHECK: $verdict $mode/$corner setup $setup ps, hold $hold ps, $clocked of $total flops and SRAMs timed, $loaded drivers unannotated, $partial partly, $held of $bank_pins bank pins held by a case value${names:+ ($names)}"
     if [ -z "$worst_setup" ] || awk -v a="$setup" -v b="${worst_setup%% *}" 'BEGIN { exit !(a < b) }'; then
       worst_setup="$setup ps ($mode/$corner)"
     fi

@@ -86,3 +86,4 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -digits 1
 puts [format "flat: %s setup %.1f ps hold %.1f ps" $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+source checks/bank_pin_constants.tcl

@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source checks/common.sh
-CASES="${CASES:-flat_timing insertion_delay scan_shift scan_shift.top_order four_state slvt_share floorplan_figures ir_drop_total clock_slew clock_slew.no_limit}"
+CASES="${CASES:-flat_timing flat_timing.held insertion_delay scan_shift scan_shift.top_order four_state slvt_share floorplan_figures ir_drop_total clock_slew clock_slew.no_limit}"
 export CHECKS_BUILD=$CHECKS_BUILD/cases
 mkdir -p "$CHECKS_BUILD"
 
@@ -12,6 +12,10 @@ run_case() {
   case $check in
     flat_timing)
       CHECK_SDC=tests/cases/flat_timing.sdc bash checks/flat_timing.sh ;;
+    flat_timing.held)
+      BANK_NETLIST=build/signoff/vma_bank_eco/layout/final.v TOP_NETLIST=build/signoff/vma_eco/layout/final.v \
+        BANK_OUT=build/signoff/vma_bank_eco TOP_OUT=build/signoff/vma_eco CHECKS_BUILD=$CHECKS_BUILD/$check \
+        CHECK_SDC=tests/cases/flat_timing_held.sdc bash checks/flat_timing.sh ;;
     insertion_delay)
       CHECK_SDC=tests/cases/insertion_delay.sdc bash checks/insertion_delay.sh ;;
     scan_shift)
