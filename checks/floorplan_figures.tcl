@@ -90,7 +90,7 @@ result [expr {$gaps > 0 && $widest <= $maximum_channel}] channels \
 set die [$top_block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set off [expr {abs($aspect / $target_aspect - 1.0)}]
-result [expr {$off <= $aspect_tolerance}] aspect [format "%.2f : 1 (%.1f x %.1f um), %.0f%% from %.0f : 1, limit %.0f%%" \
+result [expr {$off <= $aspect_tolerance}] aspect [format "%.2f:1 (%.1f x %.1f um), %.0f%% from %.0f:1, limit %.0f%%" \
   $aspect [expr {[$die dx] / $units}] [expr {[$die dy] / $units}] [expr {100 * $off}] $target_aspect [expr {100 * $aspect_tolerance}]]
 
 puts "floorplan_figures: $failures failures"

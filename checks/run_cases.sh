@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source checks/common.sh
-CASES="${CASES:-flat_timing flat_timing.held insertion_delay scan_shift scan_shift.top_order four_state slvt_share floorplan_figures ir_drop_total clock_slew clock_slew.no_limit}"
+CASES="${CASES:-flat_timing flat_timing.held insertion_delay scan_shift scan_shift.top_order four_state slvt_share floorplan_figures floorplan_figures.pending floorplan_figures.pending_missing ir_drop_total clock_slew clock_slew.no_limit}"
 export CHECKS_BUILD=$CHECKS_BUILD/cases
 mkdir -p "$CHECKS_BUILD"
 
@@ -39,6 +39,15 @@ run_case() {
         tests/cases/floorplan_figures.tcl \
         > "$CHECKS_BUILD/floorplan_figures_case.log" 2>&1 || return 0
       TOP_ODB=$CHECKS_BUILD/floorplan_figures.odb bash checks/floorplan_figures.sh ;;
+    # The pending list's aspect row must excuse neither of these.
+    floorplan_figures.pending)
+      CASE_OUT=$CHECKS_BUILD/$check/top.odb openroad -no_init -no_splash -exit -threads "$CHECK_THREADS" \
+        tests/cases/floorplan_figures.tcl > "$CHECKS_BUILD/$check/case.log" 2>&1 || return 0
+      CHECKS=floorplan_figures PENDING=signoff/pending TOP_ODB=$CHECKS_BUILD/$check/top.odb \
+        CHECKS_BUILD=$CHECKS_BUILD/$check bash checks/run_checks.sh ;;
+    floorplan_figures.pending_missing)
+      CHECKS=floorplan_figures PENDING=signoff/pending TOP_ODB=$CHECKS_BUILD/$check/missing.odb \
+        CHECKS_BUILD=$CHECKS_BUILD/$check bash checks/run_checks.sh ;;
     ir_drop_total)
       python3 checks/ir_drop_total.py --bank tests/cases/ir_drop_total/vma_bank.json \
         --top tests/cases/ir_drop_total/vma.json ;;
