@@ -303,8 +303,8 @@ mutants as before, with the same verdicts and the same three caught only by
      - pass
      -
    * - runs passing
-     - 11 of 11
-     - 11 of 11, and ``sram_port`` in the mutant check's run without a mutant
+     - 12 of 12
+     - 12 of 12, and ``sram_port`` in the mutant check's run without a mutant
      - all
    * - RTL simulation time, all runs
      - 0.54 s at ``vma`` and 0.51 s at ``vma_bank`` in ``--only
@@ -441,7 +441,7 @@ figure. ``kill`` then runs, in order:
      - result
      - run
    * - ECO bench, ``vma_eco`` and ``vma_bank_eco``
-     - 11 of 11 runs pass at both levels, and ``sram_port`` in the mutant
+     - 12 of 12 runs pass at both levels, and ``sram_port`` in the mutant
        check's run without a mutant; 1,809 kills reached both eyes in
        ``kill``; ``workload`` 1000 beats per kcycle on each eye and latency
        10 cycles
@@ -489,30 +489,28 @@ the top's netlist.
      - synthesized netlist
      - final netlist
      - runs
-   * - the bench, 11 runs, at ``vma_bank``
+   * - the bench, 12 runs, at ``vma_bank``
      - pass
-     - the bank's netlist, 11 of 11 from 4 starts
-     - the routed bank, 11 of 11 from 4 starts
-     - ``signoff run signoff/vma_bank.toml`` with ``--only lock,design,bench``
-       and with ``--only gatesim``
+     - the bank's netlist, 12 of 12
+     - the routed bank, 12 of 12
+     - ``signoff run signoff/vma_bank.toml``
    * - the bench at ``vma``
      - pass
-     - the top's netlist with RTL banks, 11 of 11
-     - the routed top with RTL banks, 11 of 11
+     - the top's netlist with RTL banks, 12 of 12
+     - the routed top with RTL banks, 12 of 12
      - the same for ``signoff/vma.toml``
-   * - the ECO's bench, 11 runs with ``kill`` for ``idle``, at
+   * - the ECO's bench, 12 runs with ``kill`` for ``idle``, at
        ``vma_bank_eco``
      - pass
      - the patched bank's own synthesis, from which the ECO takes its cells,
-       11 of 11
-     - the ECO'd routed bank, 11 of 11
-     - ``signoff run signoff/vma_bank_eco.toml`` with ``--only bench`` and
-       with ``--only gatesim``
+       12 of 12
+     - the ECO'd routed bank, 12 of 12
+     - ``signoff run signoff/vma_bank_eco.toml``
    * - the ECO's bench at ``vma_eco``
      - pass
      - the frozen top's netlist, which the ECO leaves as it is, with RTL of
-       the patched bank, 11 of 11
-     - the ECO'd routed top with RTL of the patched bank, 11 of 11
+       the patched bank, 12 of 12
+     - the ECO'd routed top with RTL of the patched bank, 12 of 12
      - the same for ``signoff/vma_eco.toml``
    * - the monitor bench, ``sram_port``
      - pass
@@ -521,10 +519,8 @@ the top's netlist.
      - the mutant check at ``vma``, ``vma_bank`` and ``vma_bank_eco``, in its
        run without a mutant
 
-All of these ran on the bench of this commit, with 22 of 22 gate-level items
-at each level. The recorded sign-off run at each level and ``signoff run
---release`` gave 22 of 22 on the same netlists with the bench before the
-``STATUS`` check, the ingress stall check included.
+All of these ran in the sign-off runs of the register reset change
+(runs/register_reset.rst), with 24 of 24 gate-level items at each level.
 
 Not run at gate level:
 
@@ -606,6 +602,14 @@ Other weaknesses:
 - ``RETIRED`` is aimed at the edges around a retirement only on an idle
   block. In traffic, the reads next to a retirement are those that the
   back-to-back reads happen to place there, 0 to 13 in a run (table above).
+- In the derivative's draw (``vma_row``), the bench alone leaves a survivor
+  in the late kill's store: ``wr_end_q`` stuck at 1 in ``wr_valid_q &&
+  wr_end_q`` (``vma_bank.sv``, line 141 of the patched copy), which also writes
+  the kill bit of a header. The end beat's write then sets it again, so only
+  a header with ``ing_rsvd`` high whose end beat never comes could show it.
+  The derivative's bench has ``reg_reset_pending`` in place of ``idle``, and
+  no run was made to see whether ``idle`` caught it. No test for it was
+  written.
 - The kill run checks the flag at the ports. A refill read landing in the
   cycle of a killed end beat's write, and a bypass of a killed end beat, occur
   in the random traffic but are not aimed at.
