@@ -159,7 +159,11 @@ added rows D1 to D4.
      - The ECO'd bank's views carry the new arcs, the top's constraints lose the
        case analysis, and a top ECO on its routed database adds delay cells on
        the reserved-bit paths that miss hold.
-     - sign-off of ``vma_eco`` and flat timing across the ECO'd levels
+     - sign-off of ``vma_eco``, and flat timing across the ECO'd levels with
+       the ECO'd top's own constraints, which fails on a bank pin that a case
+       value holds (``make signoff-checks-eco`` on the rebuild after the
+       register reset change: setup +15.2 ps, hold +4.6 ps, 16,956 of 16,956
+       timed, 0 of 3,264 bank pins held)
    * - K3
      - The change places all new cells near the stagings, but three of them are
        port registers, which the plan keeps at their pins, and the new clock
@@ -208,9 +212,10 @@ added rows D1 to D4.
        and repeaters in the channels. The farthest pin is 299.5 um away.
      - insertion estimate of 515.7 ps in the derivative's decision record;
        ``insertion_delay`` on the signed-off derivative (``make
-       signoff-checks-row``, tenth run): 497.0 ps to the latest pin, which is
-       a register of the top, and 496.6 ps on ``clk_reg``; ``clock_slew``
-       passes at 79.6 ps (runs/row_flow.rst)
+       signoff-checks-row`` on the rebuild after the register reset change):
+       465.5 ps to the latest pin, which is a register of the top, and 466.6 ps
+       on ``clk_reg``; ``clock_slew`` passes at 63.7 ps
+       (runs/register_reset.rst)
    * - D2
      - A register stage on the write broadcast alone stages each beat one
        edge later while the grant is not delayed, so a caught-up port is
@@ -220,12 +225,13 @@ added rows D1 to D4.
      - serious
      - No stage was added. At the derivative's last global route (ninth run)
        every setup path of the top met after repair (+2.1 ps), and sign-off
-       reads +8.8 ps on the tenth run, so every hop fits in one cycle on the
+       reads +6.8 ps on the rebuild after the register reset change, so every
+       hop fits in one cycle on the
        released pipeline. A stage would have come with its matching stage, a
        restated round trip and the protocol models rerun.
-     - the bench runs ``workload`` and ``idle`` of the derivative (latency
+     - the bench runs ``workload`` and ``kill`` of the derivative (latency
        10, 1000 beats per kcycle per eye); SIGNOFF PASS of ``vma_row`` on the
-       tenth run, setup +8.8 ps at SS with no register added
+       rebuild, setup +6.8 ps at SS with no register added
    * - D3
      - A gate at about 5% of the period admits -47 ps at global placement,
        while the released bank lost 86 ps from global placement to sign-off,

@@ -54,7 +54,9 @@ Measured at the boundary
 
 These figures come from the sign-off runs and our own checks on the fifth top
 build and on the ECO'd levels, in the run records "Top fifth build" and
-"Late kill ECO".
+"Late kill ECO". The rebuild after the register reset change (run record
+"Register reset: response valids and the rebuilt tops") was not measured
+for this table.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +161,12 @@ port, grant included, is on its north edge in its own frame, and the inner
 port, write port and control pins on its south edge. ``clk`` is on the west
 edge at mid-height.
 
-On the derivative's signed-off top (tenth run) sign-off reads a static drop
-of 1.28% on VDD and 1.55% on VSS, 92.8 mW on the workload with the banks
-counted, setup +8.8 ps and hold +8.2 ps. The bank's own sign-off run gives
-9.46 mW on the workload, its SRAM included, and a static drop of 0.19% on
-VDD and 0.17% on VSS, so the two levels together drop 1.48% and 1.72%
-(``make signoff-checks-row``).
+On the derivative's signed-off top (the rebuild after the register reset
+change) sign-off reads a static drop of 1.30% on VDD and 1.55% on VSS,
+92.4 mW on the workload with the banks counted, setup +6.8 ps and hold
++14.6 ps. The bank's own sign-off run gives 9.46 mW on the workload, its SRAM
+included, and a static drop of 0.19% on VDD and 0.17% on VSS, so the two
+levels together drop 1.49% and 1.72% (``make signoff-checks-row``).
 
 Hand-off views
 --------------

@@ -532,10 +532,12 @@ bring the bank pins to the latest pin, each gate's parts to its latest
 part, and each group's registers to the latest group's mean arrival, and
 the register branches or the taps take delay buffers until the registers
 meet the banks' arrival. Every global route takes a 15% layer adjustment,
-which keeps the trunk straight along the centre line, and the tenth run is
+which keeps the trunk straight along the centre line. The tenth run was
 signed off with 79.6 ps of clock-path slew at worst (run record "One-row
 derivative: full flow", sections "Ninth run: both routes at 15%" and "Tenth
-run: ingress hold margin").
+run: ingress hold margin"), and the rebuild after the register reset change
+with 63.7 ps (run record "Register reset: response valids and the rebuilt
+tops", section "Derivative top").
 
 Pipeline
 ~~~~~~~~
