@@ -162,3 +162,49 @@ SIGNOFF PASS, 29 passed.
      - 1.49%, 1.72%
 
 ``make signoff-checks-row`` passed 8 of 8 on this build.
+
+The reset port's bound, ``set_max_delay -ignore_clock_latency`` of one
+``clk_reg`` period from ``reg_rst_n`` with no hold check, now also covers
+the paths through the gates to ``axi_rvalid`` and ``axi_bvalid``, so the
+recorded count of endpoints under exceptions went from 8 to 16 at each top.
+Those paths read over 1,000 ps of slack at SS. The SDC's comment on the
+resets names only the synchronizers, and was left as it is, since any
+change to the SDC redoes every stage of the tops.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - result
+     - flat setup, hold (ps)
+     - insertion, ``clk`` and ``clk_reg`` (ps)
+     - IR drop together, VDD and VSS
+   * - released (``make signoff-checks``)
+     - 6 passed, 1 open (die aspect), ``clock_slew`` not applicable
+     - +15.2, +4.9
+     - 491.1, 449.8
+     - 1.38%, 1.44%
+   * - ECO'd (``make signoff-checks-eco``)
+     - 6 passed, 1 open (die aspect), ``clock_slew`` not applicable
+     - +15.2, +4.6
+     - 491.1, 449.8
+     - 1.42%, 1.51%
+   * - derivative (``make signoff-checks-row``)
+     - 8 of 8 passed
+     - +6.8, +7.6
+     - 465.5, 466.6
+     - 1.49%, 1.72%
+
+The ECO'd pair's flat timing and insertion delay now read the ECO'd top's
+patched SDC, in which the banks' kill returns are free, and every run of
+the flat check also fails on a bank pin that a case value holds constant.
+No bank pin was held in any of the three pairs (0 of 3,264).
+
+Hand-off views
+--------------
+
+``make handoff`` wrote every level's views from these databases, with the
+SDC of each sign-off mode and the Liberty in the functional mode.

@@ -4,19 +4,19 @@ vma,bench_left_beats_per_kcycle,1000
 vma,bench_right_beats_per_kcycle,1000
 vma,bench_workload_end_ns,4219
 vma,bench_workload_start_ns,19
-vma,cell_area_um2,2047.25
+vma,cell_area_um2,2116.88
 vma,core_area_um2,56830.3
 vma,die_area_um2,58937.1
-vma,excepted_endpoints,8
+vma,excepted_endpoints,16
 vma,exceptions,7
-vma,hold_slack_ns,0.008119
+vma,hold_slack_ns,0.004904
 vma,max_delays_ns,12.829
 vma,period_ns,0.943
-vma,power_mw,85.2283
-vma,setup_slack_ns,0.025801
-vma,synth_cells,8416
+vma,power_mw,85.7002
+vma,setup_slack_ns,0.015229
+vma,synth_cells,8435
 vma,timed_endpoints,14462
-vma,wire_length_um,305756
+vma,wire_length_um,309446
 vma_bank,bench_latency_cycles,10
 vma_bank,bench_left_beats_per_kcycle,1000
 vma_bank,bench_right_beats_per_kcycle,1000
@@ -73,34 +73,34 @@ vma_eco,bench_left_beats_per_kcycle,1000
 vma_eco,bench_right_beats_per_kcycle,1000
 vma_eco,bench_workload_end_ns,4219
 vma_eco,bench_workload_start_ns,19
-vma_eco,cell_area_um2,2047.25
+vma_eco,cell_area_um2,2117
 vma_eco,core_area_um2,56830.3
 vma_eco,die_area_um2,58937.1
-vma_eco,excepted_endpoints,8
+vma_eco,excepted_endpoints,16
 vma_eco,exceptions,6
-vma_eco,hold_slack_ns,0.008119
+vma_eco,hold_slack_ns,0.005076
 vma_eco,max_delays_ns,12.829
 vma_eco,period_ns,0.943
-vma_eco,power_mw,87.167
-vma_eco,setup_slack_ns,0.025801
-vma_eco,synth_cells,8416
+vma_eco,power_mw,87.6399
+vma_eco,setup_slack_ns,0.015229
+vma_eco,synth_cells,8435
 vma_eco,timed_endpoints,14494
-vma_eco,wire_length_um,305756
+vma_eco,wire_length_um,309448
 vma_row,bench_latency_cycles,10
 vma_row,bench_left_beats_per_kcycle,1000
 vma_row,bench_right_beats_per_kcycle,1000
 vma_row,bench_workload_end_ns,4219
 vma_row,bench_workload_start_ns,19
-vma_row,cell_area_um2,2287.24
+vma_row,cell_area_um2,2227.58
 vma_row,core_area_um2,54703.7
 vma_row,die_area_um2,56871.1
-vma_row,excepted_endpoints,8
+vma_row,excepted_endpoints,16
 vma_row,exceptions,6
-vma_row,hold_slack_ns,0.008181
+vma_row,hold_slack_ns,0.014553
 vma_row,max_delays_ns,12.829
 vma_row,period_ns,0.943
-vma_row,power_mw,92.8265
-vma_row,setup_slack_ns,0.00882
-vma_row,synth_cells,8416
+vma_row,power_mw,92.4318
+vma_row,setup_slack_ns,0.006785
+vma_row,synth_cells,8435
 vma_row,timed_endpoints,14494
-vma_row,wire_length_um,316266
+vma_row,wire_length_um,313087
