@@ -167,7 +167,8 @@ The reset port's bound, ``set_max_delay -ignore_clock_latency`` of one
 ``clk_reg`` period from ``reg_rst_n`` with no hold check, now also covers
 the paths through the gates to ``axi_rvalid`` and ``axi_bvalid``, so the
 recorded count of endpoints under exceptions went from 8 to 16 at each top.
-Those paths read over 1,000 ps of slack at SS. The SDC's comment on the
+Those paths read 1,037 ps of slack at SS in our own timing of the routed
+repair's database. The SDC's comment on the
 resets names only the synchronizers, and was left as it is, since any
 change to the SDC redoes every stage of the tops.
 
