@@ -14,11 +14,14 @@ Each script prints one line per item and a closing line
 ``NAME: PASS ...`` or ``NAME: FAIL ...``, and exits 1 on a failure. A missing
 tool, file or report section, an unparsed line, a crash or a time-out (30
 minutes by default, ``CHECK_TIMEOUT``) fails the check. The target fails if
-any check fails, unless the check's name stands as a row of its own in
-``signoff/pending``, in which case it is reported as open. A row for a check
-that passes fails the target, so that stale rows are removed.
+any check fails. A row of ``signoff/pending`` under the check's name
+reports it as open only if the check finished and every item that failed is
+named in the row with its figure (``aspect 1.39:1``), so a failure of any
+other item, and a check that did not finish, still fails the target. A row
+for a check that passes fails the target, so that stale rows are removed.
 
-``make signoff-checks-eco`` runs the same scripts on the ECO'd levels, and
+``make signoff-checks-eco`` runs the same scripts on the ECO'd levels, with
+the ECO'd top's patched SDC (``build/eco/src/flow/sdc/vma.sdc``), and
 ``make signoff-checks-row`` on the one-row derivative (``vma_bank_row`` and
 ``vma_row``), with its own SDCs, chain files and databases and scratch files
 in ``build/checks_row``. The pending list holds the released levels' misses,
@@ -271,6 +274,13 @@ Both clock slew cases were last run as ``CASES="clock_slew
 clock_slew.no_limit" bash checks/run_cases.sh`` on the release's sign-off
 runs.
 
+The held-pin and pending-row cases were last run with ``CASES="flat_timing
+flat_timing.held"`` and ``CASES="floorplan_figures floorplan_figures.pending
+floorplan_figures.pending_missing four_state"`` on the sign-off runs of the
+register reset rebuild. The pending-row cases were not run with the runner
+before the rule, and the flat script before the check was run on the held
+case alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -281,6 +291,13 @@ runs.
      - ``CHECK_SDC=tests/cases/flat_timing.sdc``, a setup uncertainty of one
        period on ``clk``
      - ``FAIL func/SS setup -917.5 ps`` (-2.5 ps with the committed SDC)
+   * - ``flat_timing.held``
+     - ``CHECK_SDC=tests/cases/flat_timing_held.sdc`` on the ECO'd pair, the
+       patched SDC with ``u_bank0/po_rsvd`` held at 0
+     - ``FAIL func/SS ... 16956 of 16956 flops and SRAMs timed ... 1 of 3264
+       bank pins held by a case value (u_bank0/po_rsvd)``, in every mode and
+       corner; the script before this check printed ``PASS`` on the same
+       input, with every flop counted as timed
    * - ``insertion_delay``
      - ``CHECK_SDC=tests/cases/insertion_delay.sdc``, ``clk_reg`` held at 0
      - ``FAIL 122 sinks without arrival`` and ``FAIL clk_reg reaches none of
@@ -308,6 +325,13 @@ runs.
      - ``tests/cases/floorplan_figures.tcl``, ``u_bank1`` moved 5 um east in
        the placed top
      - ``FAIL channels widest 16.976 um between u_bank0 and u_bank1``
+   * - ``floorplan_figures.pending``
+     - the same placed top, with the die aspect's row in ``signoff/pending``
+     - the channel line is reported as not on the pending list, and the
+       check fails
+   * - ``floorplan_figures.pending_missing``
+     - a missing database, with the die aspect's row in ``signoff/pending``
+     - ``FAIL missing ...missing.odb``, and the check fails
    * - ``ir_drop_total``
      - ``tests/cases/ir_drop_total/``, reports with 0.80% and 2.30% on VDD
      - ``FAIL VDD 3.10% (bank 0.80%, top 2.30%), limit 3%``
