@@ -108,11 +108,12 @@ Each run is recorded in [runs/signoff.csv](runs/signoff.csv) (`--record`);
 those of `vma` and `vma_eco` are the figures of the failing runs. Our own
 checks pass on the derivative pair (8 of 8) and on the released pair but
 for the die aspect (6 passed, 1 open, and `clock_slew` not applicable since
-the released SDC sets no clock-path limit); on the ECO'd pair alike, now with
-the ECO'd top's patched SDC. The die aspect of the released levels, 1.39:1 against about
-2:1, stands in [signoff/pending](signoff/pending) with the shorts above,
-because in two rows a bank at 53% is narrower than its SRAM is tall, and the
-SRAM can't be turned by a quarter. The one-row derivative reaches 2.00:1.
+the released SDC sets no clock-path limit), and on the ECO'd pair alike,
+now with the ECO'd top's patched SDC. The die aspect of the released levels,
+1.39:1 against about 2:1, stands in [signoff/pending](signoff/pending), as do
+the shorts above. In two rows a bank at 53% is narrower than its SRAM is
+tall, and the SRAM can't be turned by a quarter. The one-row derivative
+reaches 2.00:1.
 
 Release 1.1 is commit `ae1377f`, with the RTL before the register reset
 change (runs/release.rst).
