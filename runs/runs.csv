@@ -75,3 +75,10 @@ row top run 7 released global route,vma_row,global route,-110.2,not recorded,-25
 row top run 8 whole route at 15%,vma_row,ECO,-68.6,not recorded,14.8,0,0,2808.6,"first route at 25% took the trunk root round the north band, and hold repair on its estimate added 4,405 delay cells; whole route after repair at 15% cleared its overflow; worst routed path through seven delay cells; stopped in the final stage; area at global route"
 row top run 9 sign-off,vma_row,sign-off,8.3,0,6.3,0,0,2264.9,"both global routes at 15%; stages run by hand in a scratch folder with the committed scripts on 8 threads, then moved into build/vma_row, where make wrote the GDS and chain file; SIGNOFF PASS, 29 passed; drop VSS 1.55% and VDD 1.28%; worst slew 269.7 ps"
 row top run 10 sign-off,vma_row,sign-off,8.8,0,8.2,0,0,2287.2,"make row-top-final from the ninth run's detailed route, with 20 ps more hold margin on the ingress inputs in the routed repair (307 more delay cells); SIGNOFF PASS, 29 passed; make signoff-checks-row 8 of 8, flat setup +1.0 ps and hold +1.9 ps"
+register reset rebuild banks,vma_bank vma_bank_eco vma_bank_row,sign-off,47.2 44.3 19.9,0,3.9 3.9 1.8,0,0,1225.8 1354.1 1373.2,"make from an empty cache on 8 threads after the register reset change; same figures as the recorded runs; SIGNOFF PASS at all three"
+register reset rebuild derivative top,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"make row-top-final from the tree database with no stage by hand; SIGNOFF PASS, 29 passed; make signoff-checks-row 8 of 8, flat setup +6.8 ps and hold +7.6 ps"
+register reset rebuild top 1,vma,sign-off,15.2,0,-2.6,0,0,2104.2,"port skew 69.3 ps (22 right-link registers behind one fifth-level clock net routed on M2 and M3) and ingress hold at FF fail"
+register reset rebuild top 2,vma,sign-off,-12.2,not recorded,5.7,0,0,2121.8,"routed repair with a clock repeater and repair_timing hold margin on the ingress inputs; the valid's input net got the buffers and the head clock gate's enable missed setup; port skew passes"
+register reset rebuild top 3,vma,sign-off,15.2,0,4.9,0,not recorded,not recorded,"delay cells at the ingress register pins; port skew 47.19 ps against 47.15 ps; stopped after the clocks check"
+register reset rebuild top 4,vma,sign-off,15.2,0,4.9,0,1 short,2116.9,"nine leaf buffers to SLVT in the ECO, port skew 45.5 ps; one M3 short from the final stage's one-pass route fails routing and lvs"
+register reset rebuild ECO'd top,vma_eco,sign-off,15.2,0,5.1,0,2 shorts,2117.0,"kill_top on the fourth top build with two delay cells; the top's short and one at kill_hold_0 fail routing and lvs; make signoff-checks-eco 6 passed 1 open"
