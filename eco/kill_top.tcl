@@ -96,7 +96,7 @@ if {$hold_cells} {
   # point (DRT-1231). That net's wires are cleared and the route runs again.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/kill_route_drc.rpt -droute_end_iter 1 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/kill_route_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {

@@ -36,18 +36,14 @@ if {$hold_cells} {
     }
   }
   global_route -end_incremental
-  # The first pass routes the new cells. On the routed top the router then
-  # counts about 90 gaps next to clock nets that are under the double spacing
-  # of their non-default rule but meet the kit's spacing, and its later
-  # passes, chasing them, ripped up ingress pins that then had no access point
-  # (DRT-1231) and ended with twice as many, so only the first pass runs.
-  # Should a pin still have no access point, that net's wires are cleared
-  # and the route is run again. Clearing every wire instead rerouted the
-  # whole top after its hold had been judged, and sign-off then found hold
-  # 6 ps short at the inputs.
+  # The routed repair took the clock nets' non-default rules off, so the
+  # router runs all its passes here. Should a pin have no access point,
+  # that net's wires are cleared and the route is run again. Clearing every
+  # wire instead rerouted the whole top after its hold had been judged, and
+  # sign-off then found hold 6 ps short at the inputs.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 1 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
