@@ -289,11 +289,11 @@ no cycle to spare. A grant in the grant register at edge g is driven and
 checked at g + 3, while a token counted on that grant retires the barrier at
 g + 2 at the earliest, and the new epoch reaches the bank's pin register at
 g + 4, after the beat has been checked.
-These counts come from the planned pipeline and must be checked in the RTL.
-The testbench should send both spurious tokens in the first cycle in which they
-count, with the barrier's beats still on their way to the bank. The
-barrier-order error must stay low. The real tokens that follow are dropped and
-set both token errors.
+These counts come from the planned pipeline. The testbench's ``token_timing``
+run sends both spurious tokens in the first cycle in which they count, with the
+barrier's beats still on their way to the bank. It checks that the
+barrier-order error stays low and that the real tokens that follow are dropped
+and set both token errors.
 
 Refill after a lost bypass (pipeline model, ``NUM_BANKS`` = 3, three entries).
 The cycles count pin-register cycles of the bank.

@@ -602,14 +602,15 @@ Other weaknesses:
 - ``RETIRED`` is aimed at the edges around a retirement only on an idle
   block. In traffic, the reads next to a retirement are those that the
   back-to-back reads happen to place there, 0 to 13 in a run (table above).
-- In the derivative's draw (``vma_row``), the bench alone leaves a survivor
-  in the late kill's store: ``wr_end_q`` stuck at 1 in ``wr_valid_q &&
-  wr_end_q`` (``vma_bank.sv``, line 141 of the patched copy), which also writes
-  the kill bit of a header. The end beat's write then sets it again, so only
-  a header with ``ing_rsvd`` high whose end beat never comes could show it.
-  The derivative's bench has ``reg_reset_pending`` in place of ``idle``, and
-  no run was made to see whether ``idle`` caught it. No test for it was
-  written.
+- In the derivative's draw (``vma_row``), the bench leaves a survivor in the
+  late kill's store: ``wr_end_q`` stuck at 1 in ``wr_valid_q && wr_end_q``
+  (``vma_bank.sv``, line 141 of the patched copy), which also writes the kill
+  bit of a header. We read it as an equivalent mutant. The bit is read only
+  while the slot's end beat is driven, the end beat's own write always comes
+  before its grant, and a slot is written again only after both ports have
+  driven its end beat. A header's bit is therefore always overwritten before
+  it can be read, and no test can tell the two apart. This is reasoning on the
+  RTL, and no proof was run.
 - The kill run checks the flag at the ports. A refill read landing in the
   cycle of a killed end beat's write, and a bypass of a killed end beat, occur
   in the random traffic but are not aimed at.
