@@ -12,11 +12,11 @@ vma,exceptions,7
 vma,hold_slack_ns,0.004904
 vma,max_delays_ns,12.829
 vma,period_ns,0.943
-vma,power_mw,85.7002
+vma,power_mw,85.6999
 vma,setup_slack_ns,0.015229
 vma,synth_cells,8435
 vma,timed_endpoints,14462
-vma,wire_length_um,309446
+vma,wire_length_um,309444
 vma_bank,bench_latency_cycles,10
 vma_bank,bench_left_beats_per_kcycle,1000
 vma_bank,bench_right_beats_per_kcycle,1000
