@@ -133,8 +133,8 @@ added rows D1 to D4.
      - moderate
      - Each bank counts at the top with its own run's measured power, 9.01 mW
        with its SRAM's 3 mW, set in the top's configuration.
-     - sign-off drop check of ``vma``, which now misses on VSS (10.15%, listed
-       as pending)
+     - sign-off drop check of ``vma``, 1.33% on VSS in the register reset
+       rebuild (run record "Register reset: response valids and the rebuilt tops")
    * - S4
      - The floorplan study could pick an SRAM turned by a quarter, which a FinFET
        process can't build, and DRC on an abstract would not see it.

@@ -100,16 +100,22 @@ at 157 pins), which leaves the clock gate's enable alone.
      - +4.9
      - 45.5
      - SIGNOFF FAIL: routing, lvs
+   * - the same, ECO changes routed with all passes
+     - +15.2
+     - +4.9
+     - 45.5
+     - SIGNOFF PASS
 
 The second version reached sign-off with the two right-link registers
 47.19 ps after the mean (``2 of 539 port registers over``), so the flow's
 ECO (``eco_top.tcl``) now gives the leaf buffers of the latest core-clock
 port registers the SLVT flavour until each lies within 5% of the period
 less 5 ps of their mean. It swapped nine leaf buffers, and port skew passed
-at 45.5 ps. The final stage applies the swaps and one delay cell for hold on
-the routed database and routes them with the router's first pass only, as
-it always has (``final_top.tcl`` says why), and that pass ended with one
-violation. Sign-off found it as a short::
+at 45.5 ps. The final stage applied the swaps and one delay cell for hold on
+the routed database and routed them with the router's first pass only, a
+limit kept from before the routed repair took the clock nets' non-default
+rules off. That pass ended with one violation, which sign-off found as a
+short::
 
    fail shorts: 1 shorts: clknet_leaf_236_clk_regs to net1985 on M3 at 135.693 2.933 um
 
@@ -119,10 +125,51 @@ same short and a second one::
 
    fail shorts: 2 shorts: clknet_leaf_236_clk_regs to net1985 on M3 at 135.693 2.933 um, kill_hold_0_net6290 to net2643 on M3 at 147.609 2.817 um
 
-Both stand in signoff/pending. A route with all passes was not tried in
-this session. The second build was signed off on the ECO'd top as well,
-with the same single setup failure as the released top, and the first
-build's ECO'd run was stopped before it ended.
+``final_top.tcl`` and ``eco/kill_top.tcl`` now route with all of the
+router's passes (commit ``dcc0be8``). ``make top-final`` reran only the
+final stage, from the same routed repair and the same ECO script, and
+``make top-eco`` reran the late kill on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - violations after each pass
+   * - final stage, nine swaps and one delay cell
+     - 23, 1, 0
+   * - late kill, two delay cells
+     - 4, 1, 0
+
+Timing is as before the change. The first sign-off of ``vma`` on the new
+database failed only because nothing failed under its pending rows for
+``routing`` and ``lvs``::
+
+   fail pending/*: nothing fails under the pending row vma:routing: remove the row
+
+With the four rows for the shorts removed, both tops pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - setup, hold (ps)
+     - port skew (ps)
+     - drop, VSS
+   * - ``vma``
+     - SIGNOFF PASS, 29 passed
+     - +15.2, +4.9
+     - 45.5
+     - 1.33%
+   * - ``vma_eco``
+     - SIGNOFF PASS, 30 passed
+     - +15.2, +5.1
+     - 45.5
+     - 1.37%
+
+The final stage of the derivative top reads the same script. Its flow ECO
+adds no delay cell, so that stage routes nothing, and ``make row-top-final``
+wrote a DEF identical to the one that was signed off at commit ``bf5b9b8``.
 
 Derivative top
 --------------
@@ -199,6 +246,9 @@ Own checks
      - 465.5, 466.6
      - 1.49%, 1.72%
 
+All three pairs were checked again on the final databases, after the
+full-pass ECO routes, and read the same figures as before that change.
+
 The ECO'd pair's flat timing and insertion delay now read the ECO'd top's
 patched SDC, in which the banks' kill returns are free, and every run of
 the flat check also fails on a bank pin that a case value holds constant.
@@ -207,5 +257,5 @@ No bank pin was held in any of the three pairs (0 of 3,264).
 Hand-off views
 --------------
 
-``make handoff`` wrote every level's views from these databases, with the
-SDC of each sign-off mode and the Liberty in the functional mode.
+``make handoff`` wrote every level's views from the final databases, with
+the SDC of each sign-off mode and the Liberty in the functional mode.

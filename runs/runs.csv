@@ -82,3 +82,5 @@ register reset rebuild top 2,vma,sign-off,-12.2,not recorded,5.7,0,0,2121.8,"rou
 register reset rebuild top 3,vma,sign-off,15.2,0,4.9,0,not recorded,not recorded,"delay cells at the ingress register pins; port skew 47.19 ps against 47.15 ps; stopped after the clocks check"
 register reset rebuild top 4,vma,sign-off,15.2,0,4.9,0,1 short,2116.9,"nine leaf buffers to SLVT in the ECO, port skew 45.5 ps; one M3 short from the final stage's one-pass route fails routing and lvs"
 register reset rebuild ECO'd top,vma_eco,sign-off,15.2,0,5.1,0,2 shorts,2117.0,"kill_top on the fourth top build with two delay cells; the top's short and one at kill_hold_0 fail routing and lvs; make signoff-checks-eco 6 passed 1 open"
+register reset rebuild top 5,vma,sign-off,15.2,0,4.9,0,0,2116.9,"final stage rerun on the fourth build's routed repair with all router passes (23, 1 and 0 violations); SIGNOFF PASS, 29 passed, once the pending rows for the short were removed; make signoff-checks 6 passed 1 open"
+register reset rebuild ECO'd top 2,vma_eco,sign-off,15.2,0,5.1,0,0,2117.0,"kill_top with all router passes on the fifth top build (4, 1 and 0 violations); SIGNOFF PASS, 30 passed; make signoff-checks-eco 6 passed 1 open, flat hold +4.6 ps"

@@ -81,11 +81,11 @@ vma_eco,exceptions,6
 vma_eco,hold_slack_ns,0.005076
 vma_eco,max_delays_ns,12.829
 vma_eco,period_ns,0.943
-vma_eco,power_mw,87.6399
+vma_eco,power_mw,87.6396
 vma_eco,setup_slack_ns,0.015229
 vma_eco,synth_cells,8435
 vma_eco,timed_endpoints,14494
-vma_eco,wire_length_um,309448
+vma_eco,wire_length_um,309446
 vma_row,bench_latency_cycles,10
 vma_row,bench_left_beats_per_kcycle,1000
 vma_row,bench_right_beats_per_kcycle,1000

@@ -26,7 +26,7 @@ Each row names the run that gave its figure. Every level was built again
 from an empty build folder after the register reset change of commit
 `417f2e1`, which gates `axi_rvalid` and `axi_bvalid` with `reg_rst_n`
 (runs/register_reset.rst): the banks at commit `bf5b9b8`, where they came
-out as before, and the released tops at commit `3a53197`.
+out as before, and the released and ECO'd tops at commit `44a4b15`.
 The released levels come from that RTL, and the ECO'd levels from the late
 kill's patches in `eco/` on those databases (runs/eco.rst). The SRAM has a
 typical timing view only, so every timing figure that rests on it is an
@@ -38,9 +38,9 @@ estimate.
 | left-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
 | right-eye throughput | at least 1000 beats per kcycle | 1000 | testbench `workload`, with and without kills |
 | sign-off, `vma_bank` | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +47.2 ps, hold +3.9 ps, drop 0.131% | `signoff run signoff/vma_bank.toml --record` |
-| sign-off, `vma` | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: one M3 short (`clknet_leaf_236_clk_regs` to `net1985`) fails `routing` and `lvs`; setup +15.2 ps, hold +4.9 ps, port skew 45.5 ps, worst slew 289.5 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
+| sign-off, `vma` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +15.2 ps, hold +4.9 ps, port skew 45.5 ps, worst slew 289.5 ps, drop 1.33% | `signoff run signoff/vma.toml --record` |
 | sign-off, `vma_bank_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +44.3 ps, hold +3.9 ps, 131 new flops among 934 added cells, 1,841 of 9,243 nets routed again | `signoff run signoff/vma_bank_eco.toml --record` |
-| sign-off, `vma_eco` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: the short above and one at a delay cell on a reserved-bit return fail `routing` and `lvs`; setup +15.2 ps, hold +5.1 ps, drop 1.37%, two delay cells on the reserved-bit returns | `signoff run signoff/vma_eco.toml --record` |
+| sign-off, `vma_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 passed: setup +15.2 ps, hold +5.1 ps, drop 1.37%, two delay cells on the reserved-bit returns | `signoff run signoff/vma_eco.toml --record` |
 | flat timing across both levels, func and shift | no negative slack | setup +15.2 ps (func/SS), hold +4.9 ps (func/FF), all 15,908 flops and SRAMs timed in both modes, no bank pin held by a case value; ECO'd levels, with their patched SDC: setup +15.2 ps, hold +4.6 ps, all 16,956 timed, no bank pin held | `make signoff-checks`, `make signoff-checks-eco` (`flat_timing`) |
 | insertion delay, flat at SS | at most 595 ps (714 ps from `clk_reg`) | 491.1 ps (449.8 ps); ECO'd levels: 491.1 ps (449.8 ps) | `insertion_delay` |
 | static IR drop | at most 3% per rail, 1% in a bank and 2% in the top | bank 0.10%, top 1.33%, together 1.44% (VSS); ECO'd levels 0.14%, 1.37%, 1.51% | sign-off runs and `ir_drop_total` |
@@ -89,11 +89,10 @@ sign-off again, and so does the derivative top, whose `make row-top-final`
 now runs from its tree database with no stage by hand. The released top
 needed a routed repair stage (a repeater on one slow register-tree net, and
 hold margin at the ingress registers) and a flavour swap of nine leaf
-buffers for its port skew, and its timing, clocks and port budgets now pass.
-Its final stage routes the ECO's changes with the router's first pass only,
-which left one M3 short, and the ECO'd top's own one-pass route of its two
-delay cells added a second, so `vma` and `vma_eco` are not signed off at
-this commit (runs/register_reset.rst).
+buffers for its port skew. Its final stage and the ECO'd top's late kill
+now route their changes with all of the router's passes, which cleared the
+two shorts that a single pass had left (runs/register_reset.rst). Every
+level is signed off at the commit below.
 
 | level | sign-off | commit |
 |---|---|---|
@@ -101,29 +100,28 @@ this commit (runs/register_reset.rst).
 | `vma_bank_eco` | SIGNOFF PASS, 29 passed | `bf5b9b8` |
 | `vma_bank_row` | SIGNOFF PASS, 27 passed | `bf5b9b8` |
 | `vma_row` | SIGNOFF PASS, 29 passed | `bf5b9b8` |
-| `vma` | SIGNOFF FAIL, 27 passed: `routing` and `lvs`, one short | `3a53197` |
-| `vma_eco` | SIGNOFF FAIL, 28 passed: `routing` and `lvs`, two shorts | `3a53197` |
+| `vma` | SIGNOFF PASS, 29 passed | `44a4b15` |
+| `vma_eco` | SIGNOFF PASS, 30 passed | `44a4b15` |
 
-Each run is recorded in [runs/signoff.csv](runs/signoff.csv) (`--record`);
-those of `vma` and `vma_eco` are the figures of the failing runs. Our own
-checks pass on the derivative pair (8 of 8) and on the released pair but
-for the die aspect (6 passed, 1 open, and `clock_slew` not applicable since
-the released SDC sets no clock-path limit), and on the ECO'd pair alike,
-now with the ECO'd top's patched SDC. The die aspect of the released levels,
-1.39:1 against about 2:1, stands in [signoff/pending](signoff/pending), as do
-the shorts above. In two rows a bank at 53% is narrower than its SRAM is
-tall, and the SRAM can't be turned by a quarter. The one-row derivative
-reaches 2.00:1.
+The derivative top's final stage reads the same script as the released
+top's, but its ECO adds no delay cell, so it routes nothing there, and
+`make row-top-final` at `dcc0be8` wrote the same DEF as at `bf5b9b8`.
+
+Each run is recorded in [runs/signoff.csv](runs/signoff.csv) (`--record`).
+Our own checks pass on the derivative pair (8 of 8) and on the released pair
+but for the die aspect (6 passed, 1 open, and `clock_slew` not applicable
+since the released SDC sets no clock-path limit), and on the ECO'd pair
+alike, with the ECO'd top's patched SDC. The die aspect of the released
+levels, 1.39:1 against about 2:1, stands in
+[signoff/pending](signoff/pending). In two rows a bank at 53% is narrower
+than its SRAM is tall, and the SRAM can't be turned by a quarter. The
+one-row derivative reaches 2.00:1.
 
 Release 1.1 is commit `ae1377f`, with the RTL before the register reset
 change (runs/release.rst).
 
 Still open:
 
-- the two tops' shorts. Both lie where a one-pass ECO route ran (the final
-  stage's after the flavour swaps, and the late kill's for its delay cells).
-  A route with all the router's passes, which the routed repair allows now
-  that it takes the non-default rules off, has not been tried;
 - release 2.0, which needs one `make signoff` from a clean checkout to give
   SIGNOFF PASS at all six levels; this rebuild ran the stages in two chains,
   and the released top's routed repair stage ran in a scratch folder with
