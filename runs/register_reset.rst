@@ -168,8 +168,12 @@ With the four rows for the shorts removed, both tops pass:
      - 1.37%
 
 The final stage of the derivative top reads the same script. Its flow ECO
-adds no delay cell, so that stage routes nothing, and ``make row-top-final``
-wrote a DEF identical to the one that was signed off at commit ``bf5b9b8``.
+adds no delay cell, so that stage routes nothing. ``make row-top-final`` ran
+twice more, after this change and after a comment change in the routed
+repair's settings (commit ``e4d1163``), which redid the routed repair. Both
+times it wrote a DEF identical to the one that was signed off at commit
+``bf5b9b8``, and ``signoff run signoff/vma_row.toml --record`` at
+``e4d1163`` gave SIGNOFF PASS, 29 passed, with the same figures.
 
 Derivative top
 --------------

@@ -69,7 +69,7 @@ floorplan figures and the decision point are those of runs/row_flow.rst.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, `vma_bank_row` | SIGNOFF PASS | SIGNOFF PASS, 27 passed: setup +19.9 ps, hold +1.8 ps, drop 0.19% (VDD) | `signoff run signoff/vma_bank_row.toml --record` | `bf5b9b8` |
-| sign-off, `vma_row` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +6.8 ps, hold +14.6 ps, port skew 42.6 ps, drop 1.55% (VSS), worst slew 270.5 ps | `signoff run signoff/vma_row.toml --record` | `bf5b9b8` |
+| sign-off, `vma_row` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +6.8 ps, hold +14.6 ps, port skew 42.6 ps, drop 1.55% (VSS), worst slew 270.5 ps | `signoff run signoff/vma_row.toml --record` | `e4d1163` |
 | die aspect | about 2:1, wide east-west | 2.00:1 (337.554 x 168.480 um, 56,871 um2) | `floorplan_figures` on the placed top | `094ab38` |
 | bank starting utilization | 53% | 52.5% | `floorplan_figures` | `9b68fd8` |
 | channels between banks | at most 12 um | 3.528 um | `floorplan_figures` | `094ab38` |
@@ -99,13 +99,14 @@ level is signed off at the commit below.
 | `vma_bank` | SIGNOFF PASS, 28 passed | `bf5b9b8` |
 | `vma_bank_eco` | SIGNOFF PASS, 29 passed | `bf5b9b8` |
 | `vma_bank_row` | SIGNOFF PASS, 27 passed | `bf5b9b8` |
-| `vma_row` | SIGNOFF PASS, 29 passed | `bf5b9b8` |
+| `vma_row` | SIGNOFF PASS, 29 passed | `e4d1163` |
 | `vma` | SIGNOFF PASS, 29 passed | `44a4b15` |
 | `vma_eco` | SIGNOFF PASS, 30 passed | `44a4b15` |
 
 The derivative top's final stage reads the same script as the released
-top's, but its ECO adds no delay cell, so it routes nothing there, and
-`make row-top-final` at `dcc0be8` wrote the same DEF as at `bf5b9b8`.
+top's, but its ECO adds no delay cell, so it routes nothing there. `make
+row-top-final` at `e4d1163` wrote the same DEF as at `bf5b9b8`, and its
+sign-off gave the same figures.
 
 Each run is recorded in [runs/signoff.csv](runs/signoff.csv) (`--record`).
 Our own checks pass on the derivative pair (8 of 8) and on the released pair
