@@ -4,15 +4,14 @@
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-src
+# Each call patches a folder of its own, since the sign-off steps that run side
+# by side all make this target.
 eco-src:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new/flow
-	@cp -r rtl tb model $(ECO_SRC).new/
-	@cp -r flow/sdc $(ECO_SRC).new/flow/
-	@for patch in $(ECO_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
 	@mkdir -p $(ECO_SRC)
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	@rm -rf $(ECO_SRC).new
+	@copy=$$(mktemp -d $(ECO_SRC).XXXXXX) && \
+	  mkdir -p $$copy/flow && cp -r rtl tb model $$copy/ && cp -r flow/sdc $$copy/flow/ && \
+	  for patch in $(ECO_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $$copy < $$patch || exit 1; done && \
+	  rsync -rc --delete $$copy/ $(ECO_SRC)/ && rm -rf $$copy
 	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 # BANK ECO

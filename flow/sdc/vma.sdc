@@ -119,7 +119,10 @@ if {$mode eq "flow"} {
 # Both resets are asynchronous at the port and pass a two-register
 # synchronizer on their own clock. The path to the first stage is bounded by
 # one period of that clock and has no hold check, since the synchronizer
-# absorbs any arrival.
+# absorbs any arrival. The same two commands cover the paths from reg_rst_n
+# through the gates to axi_bvalid and axi_rvalid. These outputs change on such
+# a path only as the reset is asserted, asynchronously, and their registers are
+# already clear when it is released, since it lasts at least 6 clk_reg cycles.
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
