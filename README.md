@@ -82,17 +82,17 @@ floorplan figures and the decision point are those of runs/row_flow.rst.
 
 ## Status
 
-The register reset change (commit `417f2e1`) moved every top to a new
-layout. From an empty build folder, with the stages run by make on eight
-threads in two chains side by side, the banks came out as before and pass
-sign-off again, and so does the derivative top, whose `make row-top-final`
-now runs from its tree database with no stage by hand. The released top
-needed a routed repair stage (a repeater on one slow register-tree net, and
-hold margin at the ingress registers) and a flavour swap of nine leaf
-buffers for its port skew. Its final stage and the ECO'd top's late kill
-now route their changes with all of the router's passes, which cleared the
-two shorts that a single pass had left (runs/register_reset.rst). Every
-level is signed off at the commit below.
+The design is not signed off. The register reset change (commit `417f2e1`)
+moved every top to a new layout, and no `make signoff` from a clean checkout
+has passed since. From an empty build folder, with the stages run by make on
+eight threads in two chains side by side, the banks came out as before and
+the derivative top was built with no stage by hand. The released top's
+routed repair stage (a repeater on one slow register-tree net, and hold
+margin at the ingress registers) ran in a scratch folder, and its database
+was moved into the build before the final stage and the ECO'd top's late
+kill ran on it (runs/register_reset.rst). Each level's own sign-off run
+passed at the commit below, but these runs do not show that make builds the
+released tops from the checkout.
 
 | level | sign-off | commit |
 |---|---|---|
@@ -123,11 +123,9 @@ change (runs/release.rst).
 
 Still open:
 
-- release 2.0, which needs one `make signoff` from a clean checkout to give
-  SIGNOFF PASS at all six levels; this rebuild ran the stages in two chains,
-  and the released top's routed repair stage ran in a scratch folder with
-  the committed script on eight threads before its database was moved into
-  the build;
+- one `make signoff` from a clean checkout with SIGNOFF PASS at all six
+  levels and our own checks passing, which signs the design off and makes
+  release 2.0;
 - the released levels' die aspect above.
 
 `make handoff` builds the hand-off views of every level in `build/handoff`:
@@ -144,9 +142,12 @@ constraint, macro and supply checks, the floorplan check, and `signoff run
 netlists of the others).
 
 `make signoff` rebuilds every level to GDS, the ECO'd ones and the derivative
-included, and runs the sign-off command at each level, our own checks on
-each pair of levels and the hand-off views. It takes hours and runs outside
-CI.
+included, and runs the sign-off command at each level (`--record`), our own
+checks on each pair of levels and the hand-off views. Each step waits only
+for the results that it reads, so the released levels and the derivative are
+built side by side, and each step writes its log in `build/signoff/steps`.
+Every step runs, and the target fails at the end if any failed. It takes
+hours and runs outside CI.
 
 ## Layout of the repository
 
