@@ -52,11 +52,9 @@ whole path across both levels.
 Measured at the boundary
 ------------------------
 
-These figures come from the sign-off runs and our own checks on the fifth top
-build and on the ECO'd levels, in the run records "Top fifth build" and
-"Late kill ECO". The rebuild after the register reset change (run record
-"Register reset: response valids and the rebuilt tops") was not measured
-for this table.
+These figures come from the sign-off runs and our own checks of ``make
+signoff`` on a clean checkout of commit ``493ebac`` (run record "Release 2.0
+run"), on the layouts that are handed off.
 
 .. list-table::
    :header-rows: 1
@@ -67,24 +65,24 @@ for this table.
      - ECO'd levels
    * - insertion delay from ``clk``, flat at SS with the late derate
      - 595 ps
-     - 466.3 ps
-     - 473.1 ps
+     - 491.1 ps
+     - 491.1 ps
    * - insertion delay from ``clk_reg``
      - 714 ps
-     - 432.9 ps
-     - 432.9 ps
-   * - skew at the port registers of ``clk`` and ``clk_reg``
+     - 449.8 ps
+     - 449.8 ps
+   * - skew at the port registers of ``clk`` and ``clk_reg``, at SS
      - 47.15 ps and 94.3 ps
-     - 27.4 ps and 1.1 ps
-     - 27.4 ps and 1.1 ps
+     - 45.5 ps and 1.5 ps
+     - 45.5 ps and 1.5 ps
    * - static drop on VSS, bank plus top
      - 1% plus 2%
      - 0.10% plus 1.33%
      - 0.14% plus 1.37%
    * - power on the workload at the top's corner
      -
-     - 85.2 mW
-     - 87.2 mW
+     - 85.7 mW
+     - 87.6 mW
 
 Scan
 ----
@@ -161,10 +159,9 @@ port, grant included, is on its north edge in its own frame, and the inner
 port, write port and control pins on its south edge. ``clk`` is on the west
 edge at mid-height.
 
-On the derivative's signed-off top (the rebuild after the register reset
-change) sign-off reads a static drop of 1.30% on VDD and 1.55% on VSS,
-92.4 mW on the workload with the banks counted, setup +6.8 ps and hold
-+14.6 ps. The bank's own sign-off run gives 9.46 mW on the workload, its SRAM
+In the same ``make signoff`` run, sign-off of the derivative's top reads a
+static drop of 1.30% on VDD and 1.55% on VSS, 92.4 mW on the workload with
+the banks counted, setup +6.8 ps and hold +14.6 ps. The bank's own sign-off run gives 9.46 mW on the workload, its SRAM
 included, and a static drop of 0.19% on VDD and 0.17% on VSS, so the two
 levels together drop 1.49% and 1.72% (``make signoff-checks-row``).
 

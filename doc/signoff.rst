@@ -347,13 +347,11 @@ case alone.
 Latest results
 --------------
 
-The checks read the sign-off runs of the fifth top build and the bank of
-the freeze (``build/signoff/vma`` and ``build/signoff/vma_bank``, both SIGNOFF
-PASS) with ``make signoff-checks``, and those of the ECO'd levels
-(``build/signoff/vma_eco`` and ``build/signoff/vma_bank_eco``, both SIGNOFF
-PASS) with ``make signoff-checks-eco``. The figures below are those of
-``make signoff`` from a clean checkout of commit ``92df991``
-(runs/release.rst), which equal the cached builds' figures.
+The figures below are those of ``make signoff`` on a clean checkout of
+commit ``493ebac`` (runs/release.rst, section Release 2.0 run). The checks
+read the sign-off runs of the frozen levels with ``make signoff-checks``,
+those of the ECO'd levels with ``make signoff-checks-eco`` and those of the
+derivative with ``make signoff-checks-row``. All six runs gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -361,34 +359,41 @@ PASS) with ``make signoff-checks-eco``. The figures below are those of
    * - key
      - frozen levels
      - ECO'd levels
+     - derivative
    * - ``flat_timing``
-     - pass: setup +25.8 ps (func/SS), hold +6.1 ps (func/FF), 15,908 of
-       15,908 flops and SRAMs timed in every session, every driver annotated
-     - pass: setup +25.8 ps, hold +4.6 ps (``u_bank0/kill[90]`` to
-       ``kill[88]``, func/FF), 16,956 of 16,956 timed
+     - pass: setup +15.2 ps (func/SS), hold +4.9 ps (func/FF), 15,908 of
+       15,908 flops and SRAMs timed in every session, every driver
+       annotated, no bank pin held by a case value
+     - pass: setup +15.2 ps, hold +4.6 ps, 16,956 of 16,956 timed
+     - pass: setup +6.8 ps, hold +7.6 ps, 16,956 of 16,956 timed
    * - ``insertion_delay``
-     - pass: 466.3 ps from ``clk`` (limit 595), 432.9 ps from ``clk_reg``
+     - pass: 491.1 ps from ``clk`` (limit 595), 449.8 ps from ``clk_reg``
        (limit 714)
-     - pass: 473.1 ps at ``u_bank5/kill[88]``, 432.9 ps
+     - pass: 491.1 ps and 449.8 ps
+     - pass: 465.5 ps and 466.6 ps
    * - ``scan_shift``
      - pass: the bank's chain of 1,625 flops and the top's eight chains of
        1,986 to 1,990, each equal to its chain file
      - pass: 1,756 flops in the bank, 2,117 to 2,121 in each top chain
+     - pass: 1,756 flops in the bank, 2,117 to 2,121 in each top chain
    * - ``four_state``
      - pass: RTL and final netlists of both levels
      - pass: the patched RTL and the ECO'd netlists
+     - pass: the patched RTL and the derivative's netlists
    * - ``slvt_share``
-     - pass: bank 0.5% (41 of 8,206 cells), top 0.4% (47 of 13,269)
-     - pass: bank 0.5% (45 of 9,138)
+     - pass: bank 0.5% (41 of 8,206 cells), top 0.5% (70 of 14,257)
+     - pass: bank 0.5% (45 of 9,138), top 0.5% (70 of 14,259)
+     - pass: bank 0.1% (12 of 9,184), top 0.6% (88 of 14,594)
    * - ``floorplan_figures``
      - fail, pending: aspect 1.39:1 (31% from 2:1); channels 11.976 um and
        utilization 52.8% pass
      - the same
+     - pass: aspect 2.00:1, channels 3.528 um, utilization 52.5%
    * - ``ir_drop_total``
      - pass: VSS 1.44% (bank 0.10%, top 1.33%)
      - pass: VSS 1.51% (bank 0.14%, top 1.37%)
+     - pass: VSS 1.72% (bank 0.17%, top 1.55%)
    * - ``clock_slew``
-     - not applicable, no SDC sets ``set_max_transition -clock_path``. The
-       release run printed this as ``PASS not applicable``, and the script now
-       prints ``N/A`` on the same runs
+     - not applicable, no SDC sets ``set_max_transition -clock_path``
      - the same
+     - pass: worst 63.7 ps at SS against 80 ps

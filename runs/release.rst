@@ -1,3 +1,135 @@
+Release 2.0 run
+===============
+
+Release 2.0 is ``make signoff`` on commit ``493ebac``, the first release
+with the register reset change (runs/register_reset.rst). The commits after
+it change only documents and run records. We cloned that commit into a new
+folder beside the lock folder, linked ``build/`` to an empty cache folder and
+ran ``make signoff`` there with the default thread counts (eight for the
+flow stages and the tops' sign-off runs, four for the bank ECO and the banks'
+sign-off runs). It exited 0 after 182 minutes::
+
+    SIGNOFF PASS vma_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vma_bank_row: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS vma_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vma_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vma_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: every step passed
+
+The clone stood beside the lock folder, so ``lock`` was compared and passed
+in each run. ``--record`` left ``runs/signoff.csv`` unchanged, since every
+figure equals the one recorded before.
+
+This was the first run of the target since its steps were set side by side.
+Each step waits only for the results that it reads, so the derivative was
+built beside the released levels, and the bank ECO beside the released top.
+In sequence the same steps took about seven hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start and end (UTC)
+     - result
+   * - ``make bank-final bank-views``
+     - 18:28 to 18:52
+     - GDS and views of ``vma_bank``
+   * - ``make row-bank-final row-bank-views``
+     - 18:28 to 18:53
+     - GDS and views of ``vma_bank_row``
+   * - ``signoff run signoff/vma_bank.toml``
+     - 18:52 to 19:07
+     - SIGNOFF PASS, setup +47.2 ps, hold +3.9 ps
+   * - ``signoff run signoff/vma_bank_row.toml``
+     - 18:53 to 19:09
+     - SIGNOFF PASS, setup +19.9 ps, hold +1.8 ps
+   * - ``make bank-eco bank-eco-views``
+     - 18:52 to 19:25
+     - the late kill on the bank's routed database, and its views
+   * - ``signoff run signoff/vma_bank_eco.toml``
+     - 19:25 to 19:44
+     - SIGNOFF PASS, setup +44.3 ps, hold +3.9 ps
+   * - ``make row-top-final check-row-bumps``
+     - 18:53 to 20:35
+     - GDS of ``vma_row``, bump list equal to the die's
+   * - ``make top-final``
+     - 18:52 to 20:36
+     - GDS of ``vma``, with the routed repair and the routed ECO
+   * - ``signoff run signoff/vma_row.toml``
+     - 20:35 to 21:04
+     - SIGNOFF PASS, setup +6.8 ps, hold +14.6 ps, port skew 42.6 ps
+   * - ``signoff run signoff/vma.toml``
+     - 20:36 to 21:05
+     - SIGNOFF PASS, setup +15.2 ps, hold +4.9 ps, port skew 45.5 ps
+   * - ``make top-eco``
+     - 20:36 to 21:05
+     - the top with the ECO'd banks and two delay cells for hold
+   * - ``make handoff``
+     - 21:05 to 21:10
+     - ``build/handoff`` with the views of all six levels
+   * - ``make signoff-checks``
+     - 21:05 to 21:11
+     - 6 passed, 1 open (``floorplan_figures``), 1 not applicable
+   * - ``make signoff-checks-row``
+     - 21:04 to 21:11
+     - 8 of 8 passed
+   * - ``signoff run signoff/vma_eco.toml``
+     - 21:05 to 21:22
+     - SIGNOFF PASS, setup +15.2 ps, hold +5.1 ps
+   * - ``make signoff-checks-eco``
+     - 21:22 to 21:30
+     - 6 passed, 1 open (``floorplan_figures``), 1 not applicable
+
+The released top's stages printed these lines, among others::
+
+    route_eco: clkbuf_repeat_0_clk_regs at (117.4, 31.6) on clknet_5_4__leaf_clk_regs (9 loads)
+    route_eco: 214 delay cells, 157 of 157 ingress endpoints now meet the margin
+    route_eco: 0 violations after the detailed route
+    eco: 277 port registers, latest 47.6 ps after their mean, limit 42.2 ps, 9 leaf buffers to SLVT
+    [INFO DRT-0199]   Number of violations = 0.
+    kill_top: 2 delay cells, hold 5.1 ps at FF
+
+Our own checks printed::
+
+    signoff-checks: 8 checks: 6 passed, 0 failed, 1 open, 1 not applicable (clock_slew: ...)
+    signoff-checks: 8 checks: 6 passed, 0 failed, 1 open, 1 not applicable (clock_slew: ...)
+    signoff-checks: 8 checks: 8 passed, 0 failed, 0 open, 0 not applicable
+    floorplan_figures: FAIL aspect 1.39:1 (285.7 x 206.3 um), 31% from 2:1, limit 10%
+    insertion_delay: PASS clk latest 491.1 ps of 595 at u_ingress.skid_data[9]$_DFF_P_/CLK, 0 of 15784 sinks over
+    insertion_delay: PASS clk_reg latest 449.8 ps of 714 at u_regs.w_strb[1]$_DFFE_PP_/CLK, 0 of 124 sinks over
+    flat_timing: PASS worst setup 15.2 ps (func/SS), worst hold 4.9 ps (func/FF)
+    flat_timing: PASS worst setup 15.2 ps (func/SS), worst hold 4.6 ps (func/FF)
+    flat_timing: PASS worst setup 6.8 ps (func/SS), worst hold 7.6 ps (func/FF)
+
+Against the earlier builds
+--------------------------
+
+Before this run, the released top's routed repair stage had run in a scratch
+folder and its database had been moved into the build by hand
+(runs/register_reset.rst). Its log there says six threads. We compared this
+run's results with that build's:
+
+- The final DEF of every level (``vma_bank``, ``vma``, ``vma_bank_eco``,
+  ``vma_eco``, ``vma_bank_row`` and ``vma_row``) is byte for byte the one that
+  the earlier sign-off runs read (``vma`` and ``vma_eco`` at ``44a4b15``,
+  ``vma_row`` at ``e4d1163``, the banks at ``bf5b9b8``).
+- Every stage log of the six levels reads the same, with lines of time,
+  memory and thread count left out, except for these. The synthesis
+  logs differ in the name of Yosys's cached Liberty file. The derivative
+  top's detailed placement wrote a database of the same size but other
+  content than the cached one (half-perimeter wire length 250,073.9 um
+  against 250,074.1 um, and 94,064 against 94,181 vias in its route
+  estimate), and the stitch log differs in the wire length that it reads at
+  its start. The stitch stage then wrote the same database as before, so
+  every later database and log is the same. Both runs used eight threads.
+  We did not look for the cause.
+- The routed repair stage at eight threads printed the same lines as the
+  scratch run at six, and so did every stage after it.
+
+So every figure that the README and the documents gave for these layouts is
+also this run's.
+
 Release 1.1 run
 ===============
 
@@ -188,7 +320,7 @@ both banks).
 Not covered
 -----------
 
-This list holds for release 1.1.
+This list holds for release 2.0.
 
 - The die aspect stays 1.39:1 against about 2:1, listed in
   ``signoff/pending`` (runs/floorplan_study.rst).

@@ -22,15 +22,12 @@ line on M6 (purple), and the ports on the west, north and south edges
 
 ## Targets and results
 
-Each row names the run that gave its figure. Every level was built again
-from an empty build folder after the register reset change of commit
-`417f2e1`, which gates `axi_rvalid` and `axi_bvalid` with `reg_rst_n`
-(runs/register_reset.rst): the banks at commit `bf5b9b8`, where they came
-out as before, and the released and ECO'd tops at commit `44a4b15`.
-The released levels come from that RTL, and the ECO'd levels from the late
-kill's patches in `eco/` on those databases (runs/eco.rst). The SRAM has a
-typical timing view only, so every timing figure that rests on it is an
-estimate.
+Each row names the run that gave its figure. Every figure comes from one
+`make signoff` on a clean checkout of commit `493ebac` with an empty build
+folder (release 2.0, runs/release.rst). The released levels come from the
+frozen RTL, and the ECO'd levels from the late kill's patches in `eco/` on
+those databases (runs/eco.rst). The SRAM has a typical timing view only, so
+every timing figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,73 +57,52 @@ estimate.
 ### One-row derivative
 
 The derivative's figures, each with its run and the commit that made it.
-Both levels are signed off and our own checks pass on the pair. The figures
-come from the rebuild after the register reset change, in which `make
-row-bank-final row-bank-views` and `make row-top-final` ran from an empty
-build folder with no stage run by hand (runs/register_reset.rst). The
-floorplan figures and the decision point are those of runs/row_flow.rst.
+Both levels are signed off and our own checks pass on the pair, in the same
+`make signoff` run. The decision point is that of runs/row_decision.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `vma_bank_row` | SIGNOFF PASS | SIGNOFF PASS, 27 passed: setup +19.9 ps, hold +1.8 ps, drop 0.19% (VDD) | `signoff run signoff/vma_bank_row.toml --record` | `bf5b9b8` |
-| sign-off, `vma_row` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +6.8 ps, hold +14.6 ps, port skew 42.6 ps, drop 1.55% (VSS), worst slew 270.5 ps | `signoff run signoff/vma_row.toml --record` | `e4d1163` |
-| die aspect | about 2:1, wide east-west | 2.00:1 (337.554 x 168.480 um, 56,871 um2) | `floorplan_figures` on the placed top | `094ab38` |
-| bank starting utilization | 53% | 52.5% | `floorplan_figures` | `9b68fd8` |
-| channels between banks | at most 12 um | 3.528 um | `floorplan_figures` | `094ab38` |
+| sign-off, `vma_bank_row` | SIGNOFF PASS | SIGNOFF PASS, 27 passed: setup +19.9 ps, hold +1.8 ps, drop 0.19% (VDD) | `signoff run signoff/vma_bank_row.toml --record` | `493ebac` |
+| sign-off, `vma_row` | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +6.8 ps, hold +14.6 ps, port skew 42.6 ps, drop 1.55% (VSS), worst slew 270.5 ps | `signoff run signoff/vma_row.toml --record` | `493ebac` |
+| die aspect | about 2:1, wide east-west | 2.00:1 (337.554 x 168.480 um, 56,871 um2) | `make signoff-checks-row` | `493ebac` |
+| bank starting utilization | 53% | 52.5% | `make signoff-checks-row` | `493ebac` |
+| channels between banks | at most 12 um | 3.528 um | `make signoff-checks-row` | `493ebac` |
 | placed worst slack at SS, decision point | bank at least +113 ps, top at least +11 ps | bank +138.4 ps, top +20.5 ps | runs/row_decision.rst | `05e25d6` |
-| insertion delay | at most 595 ps (714 ps on `clk_reg`) | 465.5 ps and 466.6 ps, flat across both levels | `make signoff-checks-row` | `8db8fa0` |
-| IR drop, both levels together | at most 3% per rail (1% bank, 2% top) | VDD 1.49%, VSS 1.72% | `make signoff-checks-row` | `8db8fa0` |
-| clock path slew | 80 ps at SS, the SDC's clock-path limit | 63.7 ps | `make signoff-checks-row` | `8db8fa0` |
-| flat timing across both levels | setup and hold met, every flop and SRAM timed | setup +6.8 ps, hold +7.6 ps, 16,956 of 16,956 timed, no bank pin held by a case value | `make signoff-checks-row` | `8db8fa0` |
-| latency, throughput, killed primitives | as above | 10 cycles, 1000 and 1000 beats per kcycle, every run passes | bench of `signoff run signoff/vma_bank_row.toml` | `bf5b9b8` |
+| insertion delay | at most 595 ps (714 ps on `clk_reg`) | 465.5 ps and 466.6 ps, flat across both levels | `make signoff-checks-row` | `493ebac` |
+| IR drop, both levels together | at most 3% per rail (1% bank, 2% top) | VDD 1.49%, VSS 1.72% | `make signoff-checks-row` | `493ebac` |
+| clock path slew | 80 ps at SS, the SDC's clock-path limit | 63.7 ps | `make signoff-checks-row` | `493ebac` |
+| flat timing across both levels | setup and hold met, every flop and SRAM timed | setup +6.8 ps, hold +7.6 ps, 16,956 of 16,956 timed, no bank pin held by a case value | `make signoff-checks-row` | `493ebac` |
+| latency, throughput, killed primitives | as above | 10 cycles, 1000 and 1000 beats per kcycle, every run passes | bench of `signoff run signoff/vma_bank_row.toml` | `493ebac` |
 
 ## Status
 
-The design is not signed off. The register reset change (commit `417f2e1`)
-moved every top to a new layout, and no `make signoff` from a clean checkout
-has passed since. From an empty build folder, with the stages run by make on
-eight threads in two chains side by side, the banks came out as before and
-the derivative top was built with no stage by hand. The released top's
-routed repair stage (a repeater on one slow register-tree net, and hold
-margin at the ingress registers) ran in a scratch folder, and its database
-was moved into the build before the final stage and the ECO'd top's late
-kill ran on it (runs/register_reset.rst). Each level's own sign-off run
-passed at the commit below, but these runs do not show that make builds the
-released tops from the checkout.
+`make signoff` on a clean checkout of commit `493ebac`, with an empty build
+folder, gave SIGNOFF PASS at all six levels and exited 0 after 182 minutes
+(runs/release.rst). That run is release 2.0. Its final DEF at every level
+is byte for byte the one that the earlier sign-off runs after the register
+reset change had read (runs/register_reset.rst), so every database of the
+hand-off is built by make from the checkout. Release 1.1 is commit
+`ae1377f`, with the RTL before that change.
 
-| level | sign-off | commit |
-|---|---|---|
-| `vma_bank` | SIGNOFF PASS, 28 passed | `bf5b9b8` |
-| `vma_bank_eco` | SIGNOFF PASS, 29 passed | `bf5b9b8` |
-| `vma_bank_row` | SIGNOFF PASS, 27 passed | `bf5b9b8` |
-| `vma_row` | SIGNOFF PASS, 29 passed | `e4d1163` |
-| `vma` | SIGNOFF PASS, 29 passed | `44a4b15` |
-| `vma_eco` | SIGNOFF PASS, 30 passed | `44a4b15` |
-
-The derivative top's final stage reads the same script as the released
-top's, but its ECO adds no delay cell, so it routes nothing there. `make
-row-top-final` at `e4d1163` wrote the same DEF as at `bf5b9b8`, and its
-sign-off gave the same figures.
+| level | sign-off in the release 2.0 run |
+|---|---|
+| `vma_bank` | SIGNOFF PASS, 28 passed |
+| `vma_bank_eco` | SIGNOFF PASS, 29 passed |
+| `vma_bank_row` | SIGNOFF PASS, 27 passed |
+| `vma_row` | SIGNOFF PASS, 29 passed |
+| `vma` | SIGNOFF PASS, 29 passed |
+| `vma_eco` | SIGNOFF PASS, 30 passed |
 
 Each run is recorded in [runs/signoff.csv](runs/signoff.csv) (`--record`).
-Our own checks pass on the derivative pair (8 of 8) and on the released pair
-but for the die aspect (6 passed, 1 open, and `clock_slew` not applicable
-since the released SDC sets no clock-path limit), and on the ECO'd pair
-alike, with the ECO'd top's patched SDC. The die aspect of the released
-levels, 1.39:1 against about 2:1, stands in
+Our own checks pass on the derivative pair (8 of 8). On the released pair
+they pass but for the die aspect (6 passed, 1 open, and `clock_slew` not
+applicable since the released SDC sets no clock-path limit), and on the
+ECO'd pair alike, with the ECO'd top's patched SDC. The released levels' die
+aspect, 1.39:1 against about 2:1, stands in
 [signoff/pending](signoff/pending). In two rows a bank at 53% is narrower
-than its SRAM is tall, and the SRAM can't be turned by a quarter. The
-one-row derivative reaches 2.00:1.
-
-Release 1.1 is commit `ae1377f`, with the RTL before the register reset
-change (runs/release.rst).
-
-Still open:
-
-- one `make signoff` from a clean checkout with SIGNOFF PASS at all six
-  levels and our own checks passing, which signs the design off and makes
-  release 2.0;
-- the released levels' die aspect above.
+than its SRAM is tall, and the SRAM can't be turned by a quarter. Since that
+miss stays open, the released design is not signed off as a whole. The
+one-row derivative, at 2.00:1, passes every check.
 
 `make handoff` builds the hand-off views of every level in `build/handoff`:
 GDS, LEF, netlist, the SDC of each sign-off mode (`func` and `shift`),
