@@ -105,10 +105,11 @@ Our own checks printed::
 Against the earlier builds
 --------------------------
 
-Before this run, the released top's routed repair stage had run in a scratch
-folder and its database had been moved into the build by hand
-(runs/register_reset.rst). Its log there says six threads. We compared this
-run's results with that build's:
+In the rebuild after the register reset change (runs/register_reset.rst),
+the released top's routed repair stage had run in a scratch folder, and its
+database had been moved into the build by hand before the final stage and
+the ECO'd top's late kill ran on it. Its log says six threads. We compared
+this run's results with that build's:
 
 - The final DEF of every level (``vma_bank``, ``vma``, ``vma_bank_eco``,
   ``vma_eco``, ``vma_bank_row`` and ``vma_row``) is byte for byte the one that
