@@ -102,6 +102,26 @@ Our own checks printed::
     flat_timing: PASS worst setup 15.2 ps (func/SS), worst hold 4.6 ps (func/FF)
     flat_timing: PASS worst setup 6.8 ps (func/SS), worst hold 7.6 ps (func/FF)
 
+Release bars of 2.0
+-------------------
+
+``make release`` runs ``signoff run --release`` at each level, one after the
+other. We started it in the same clone after ``make signoff``. Once it had
+passed ``vma_bank`` and while it ran ``vma``, we stopped its loop and ran
+the other four levels' commands by hand side by side, each with its own
+``--out`` and ``-j 4``, so that they fitted the session::
+
+    SIGNOFF PASS vma_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vma_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vma_bank_row: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vma_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vma_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` passed in each, and ``record`` compared the figures with
+``runs/signoff.csv`` and passed (20 of 20 items at the tops, 19 of 19 at the
+banks).
+
 Against the earlier builds
 --------------------------
 

@@ -85,6 +85,6 @@ register reset rebuild ECO'd top,vma_eco,sign-off,15.2,0,5.1,0,2 shorts,2117.0,"
 register reset rebuild top 5,vma,sign-off,15.2,0,4.9,0,0,2116.9,"final stage rerun on the fourth build's routed repair with all router passes (23, 1 and 0 violations); SIGNOFF PASS, 29 passed, once the pending rows for the short were removed; make signoff-checks 6 passed 1 open"
 register reset rebuild ECO'd top 2,vma_eco,sign-off,15.2,0,5.1,0,0,2117.0,"kill_top with all router passes on the fifth top build (4, 1 and 0 violations); SIGNOFF PASS, 30 passed; make signoff-checks-eco 6 passed 1 open, flat hold +4.6 ps"
 register reset rebuild derivative top 2,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"make row-top-final again after the full-pass final route and a comment change in the routed repair settings; DEF identical to the first rebuild's; SIGNOFF PASS, 29 passed; make signoff-checks-row 8 of 8"
-release 2.0 clean checkout,vma,sign-off,15.2,0,4.9,0,0,2116.9,"make signoff from a clean checkout of 493ebac in 182 min, its steps side by side; all six levels SIGNOFF PASS; every final DEF byte for byte as cached; make signoff-checks 6 passed 1 open"
+release 2.0 clean checkout,vma,sign-off,15.2,0,4.9,0,0,2116.9,"make signoff from a clean checkout of 493ebac in 182 min, its steps side by side; all six levels SIGNOFF PASS; every final DEF byte for byte as cached; make signoff-checks 6 passed 1 open; --release passes at every level"
 release 2.0 clean checkout,vma_eco,sign-off,15.2,0,5.1,0,0,2117.0,"same run; kill_top with two delay cells as before; make signoff-checks-eco 6 passed 1 open"
 release 2.0 clean checkout,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"same run; make signoff-checks-row 8 of 8"

@@ -78,10 +78,11 @@ Both levels are signed off and our own checks pass on the pair, in the same
 
 `make signoff` on a clean checkout of commit `493ebac`, with an empty build
 folder, gave SIGNOFF PASS at all six levels and exited 0 after 182 minutes
-(runs/release.rst). That run is release 2.0. Its final DEF at every level
-is byte for byte the one that the earlier sign-off runs after the register
-reset change had read (runs/register_reset.rst), so every database of the
-hand-off is built by make from the checkout. Release 1.1 is commit
+(runs/release.rst). That run is release 2.0, and `signoff run --release`
+then passed at every level. The run's final DEF at every level is byte for
+byte the one that the earlier sign-off runs after the register reset change
+had read (runs/register_reset.rst), so every database of the hand-off is
+built by make from the checkout. Release 1.1 is commit
 `ae1377f`, with the RTL before that change.
 
 | level | sign-off in the release 2.0 run |
