@@ -24,7 +24,7 @@ figure equals the one recorded before.
 This was the first run of the target since its steps were set side by side.
 Each step waits only for the results that it reads, so the derivative was
 built beside the released levels, and the bank ECO beside the released top.
-In sequence the same steps took about seven hours.
+The step times below add up to 468 minutes, each with the machine shared.
 
 .. list-table::
    :header-rows: 1
