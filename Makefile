@@ -29,9 +29,9 @@ signoff-function:
 # SIGN-OFF
 # Every level from the checkout to GDS, the ECO'd ones after the frozen ones,
 # the sign-off command at each level, our own checks at each pair of levels,
-# and the hand-off views. Each step below waits only for the steps whose
-# results it reads, so the derivative is built beside the released levels and
-# a bank's sign-off run beside the next build. A top's run needs its bank's to
+# and the hand-off views. Each step below waits for the steps whose results
+# it reads, so the derivative's bank is built beside the released bank and a
+# bank's sign-off run beside the next build. A top's run needs its bank's to
 # have passed, and our checks read both runs, so every step runs, and the
 # target fails at the end if any step did. A step's output is in its log.
 STEPS := build/signoff/steps
@@ -61,7 +61,11 @@ $(STEPS)/bank_eco: $(STEPS)/bank
 	$(call signoff_step,$(MAKE) -j1 bank-eco bank-eco-views)
 $(STEPS)/run_vma_bank_eco: $(STEPS)/bank_eco
 	$(call signoff_step,signoff run signoff/vma_bank_eco.toml -j $(SIGNOFF_BANK_JOBS) --record)
-$(STEPS)/top_eco: $(STEPS)/top $(STEPS)/bank_eco
+# A top's route stages hold more memory than any other step, so the three
+# tops are routed one at a time: the released top, the derivative, then the
+# ECO'd top. The derivative is placed and gets its trees beside the released
+# top.
+$(STEPS)/top_eco: $(STEPS)/top $(STEPS)/bank_eco $(STEPS)/row_top
 	$(call signoff_step,$(MAKE) -j1 top-eco)
 $(STEPS)/run_vma_eco: $(STEPS)/top_eco $(STEPS)/run_vma_bank_eco
 	$(call signoff_step,signoff run signoff/vma_eco.toml -j $(THREADS) --record)
@@ -72,8 +76,10 @@ $(STEPS)/row_bank:
 	$(call signoff_step,$(MAKE) -j1 row-bank-final row-bank-views)
 $(STEPS)/run_vma_bank_row: $(STEPS)/row_bank
 	$(call signoff_step,signoff run signoff/vma_bank_row.toml -j $(SIGNOFF_BANK_JOBS) --record)
-$(STEPS)/row_top: $(STEPS)/row_bank
-	$(call signoff_step,$(MAKE) -j1 row-top-final check-row-bumps)
+$(STEPS)/row_top_cts: $(STEPS)/row_bank
+	$(call signoff_step,$(MAKE) -j1 row-top-cts check-row-bumps)
+$(STEPS)/row_top: $(STEPS)/row_top_cts $(STEPS)/top
+	$(call signoff_step,$(MAKE) -j1 row-top-final)
 $(STEPS)/run_vma_row: $(STEPS)/row_top $(STEPS)/run_vma_bank_row
 	$(call signoff_step,signoff run signoff/vma_row.toml -j $(THREADS) --record)
 $(STEPS)/checks_row: $(STEPS)/run_vma_row

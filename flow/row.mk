@@ -128,7 +128,7 @@ ROW_TOP_SETTINGS := $(FLOW_SCRIPTS)/vma_row_settings.tcl $(TOP_SETTINGS)
 ROW_TOP_OPEN := $(OPEN) $(ROW_TOP_SETTINGS) $(ROW_SRC)/flow/sdc/vma.sdc
 ROW_TOP_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell sed -n '/^set rtl_files {/,/^}/{s/^ *//;/^rtl\//p}' \
   $(FLOW_SCRIPTS)/vma_settings.tcl))
-.PHONY: row-top-synth row-top-floorplan row-top-place row-top-final row-top-views
+.PHONY: row-top-synth row-top-floorplan row-top-place row-top-cts row-top-final row-top-views
 
 $(ROW_TOP)/stamps/synth: flow-force row-src
 	$(call flow_stamp,$(ROW_TOP_RTL) $(FLOW_SCRIPTS)/synth.tcl $(ROW_TOP_SETTINGS),$(FLOW_TOOLS))
@@ -230,6 +230,7 @@ check-row-bumps: $(ROW_TOP)/2_3_pdn.odb
 row-top-synth: $(ROW_TOP)/synth.v
 row-top-floorplan: $(ROW_TOP)/2_3_pdn.odb
 row-top-place: $(ROW_TOP)/3_4_placed.odb
+row-top-cts: $(ROW_TOP)/4_3_cts.odb
 row-top-final: $(ROW_TOP)/final.odb $(ROW_TOP)/final.gds $(ROW_TOP)/scan_chains.txt
 
 # A small picture of the routed top, as kept in runs/.
