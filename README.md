@@ -120,11 +120,13 @@ netlists of the others).
 
 `make signoff` rebuilds every level to GDS, the ECO'd ones and the derivative
 included, and runs the sign-off command at each level (`--record`), our own
-checks on each pair of levels and the hand-off views. Each step waits only
-for the results that it reads, so the released levels and the derivative are
-built side by side, and each step writes its log in `build/signoff/steps`.
-Every step runs, and the target fails at the end if any failed. It takes
-hours and runs outside CI.
+checks on each pair of levels and the hand-off views. Each step waits for
+the results that it reads, so the derivative's bank, placement and trees are
+built beside the released levels. A top's route stages hold more memory than
+any other step, so the three tops are routed one at a time (the released
+top, the derivative, then the ECO'd top). Each step writes its log in
+`build/signoff/steps`. Every step runs, and the target fails at the end if
+any failed. It takes hours and runs outside CI.
 
 ## Layout of the repository
 
