@@ -52,7 +52,7 @@ $(STEPS)/run_vma_bank: $(STEPS)/bank
 	$(call signoff_step,signoff run signoff/vma_bank.toml -j $(SIGNOFF_BANK_JOBS) --record)
 $(STEPS)/top: $(STEPS)/bank
 	$(call signoff_step,$(MAKE) -j1 top-final)
-$(STEPS)/run_vma: $(STEPS)/top $(STEPS)/run_vma_bank
+$(STEPS)/run_vma: $(STEPS)/top $(STEPS)/run_vma_bank | $(STEPS)/top_eco
 	$(call signoff_step,signoff run signoff/vma.toml -j $(THREADS) --record)
 $(STEPS)/checks: $(STEPS)/run_vma
 	$(call signoff_step,$(MAKE) -j1 signoff-checks)
@@ -61,13 +61,14 @@ $(STEPS)/bank_eco: $(STEPS)/bank
 	$(call signoff_step,$(MAKE) -j1 bank-eco bank-eco-views)
 $(STEPS)/run_vma_bank_eco: $(STEPS)/bank_eco
 	$(call signoff_step,signoff run signoff/vma_bank_eco.toml -j $(SIGNOFF_BANK_JOBS) --record)
-# A top's route stages hold more memory than any other step, so the three
-# tops are routed one at a time: the released top, the derivative, then the
-# ECO'd top. The derivative is placed and gets its trees beside the released
-# top.
-$(STEPS)/top_eco: $(STEPS)/top $(STEPS)/bank_eco $(STEPS)/row_top
+# A top's route stages and its sign-off run hold more memory than any other
+# step, so no two of them run at once. The three tops are routed one at a
+# time (the released top, the derivative, then the ECO'd top), and their
+# sign-off runs follow in the same order. The derivative is placed and gets
+# its trees beside the released top.
+$(STEPS)/top_eco: $(STEPS)/top $(STEPS)/bank_eco | $(STEPS)/row_top
 	$(call signoff_step,$(MAKE) -j1 top-eco)
-$(STEPS)/run_vma_eco: $(STEPS)/top_eco $(STEPS)/run_vma_bank_eco
+$(STEPS)/run_vma_eco: $(STEPS)/top_eco $(STEPS)/run_vma_bank_eco | $(STEPS)/run_vma_row
 	$(call signoff_step,signoff run signoff/vma_eco.toml -j $(THREADS) --record)
 $(STEPS)/checks_eco: $(STEPS)/run_vma_eco
 	$(call signoff_step,$(MAKE) -j1 signoff-checks-eco)
@@ -78,9 +79,9 @@ $(STEPS)/run_vma_bank_row: $(STEPS)/row_bank
 	$(call signoff_step,signoff run signoff/vma_bank_row.toml -j $(SIGNOFF_BANK_JOBS) --record)
 $(STEPS)/row_top_cts: $(STEPS)/row_bank
 	$(call signoff_step,$(MAKE) -j1 row-top-cts check-row-bumps)
-$(STEPS)/row_top: $(STEPS)/row_top_cts $(STEPS)/top
+$(STEPS)/row_top: $(STEPS)/row_top_cts | $(STEPS)/top
 	$(call signoff_step,$(MAKE) -j1 row-top-final)
-$(STEPS)/run_vma_row: $(STEPS)/row_top $(STEPS)/run_vma_bank_row
+$(STEPS)/run_vma_row: $(STEPS)/row_top $(STEPS)/run_vma_bank_row | $(STEPS)/run_vma
 	$(call signoff_step,signoff run signoff/vma_row.toml -j $(THREADS) --record)
 $(STEPS)/checks_row: $(STEPS)/run_vma_row
 	$(call signoff_step,$(MAKE) -j1 signoff-checks-row)

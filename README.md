@@ -122,9 +122,10 @@ netlists of the others).
 included, and runs the sign-off command at each level (`--record`), our own
 checks on each pair of levels and the hand-off views. Each step waits for
 the results that it reads, so the derivative's bank, placement and trees are
-built beside the released levels. A top's route stages hold more memory than
-any other step, so the three tops are routed one at a time (the released
-top, the derivative, then the ECO'd top). Each step writes its log in
+built beside the released levels. A top's route stages and its sign-off run
+hold more memory than any other step, so no two of them run at once. The
+three tops are routed one at a time (the released top, the derivative, then
+the ECO'd top), and their sign-off runs follow. Each step writes its log in
 `build/signoff/steps`. Every step runs, and the target fails at the end if
 any failed. It takes hours and runs outside CI.
 
