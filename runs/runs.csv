@@ -88,3 +88,6 @@ register reset rebuild derivative top 2,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"
 release 2.0 clean checkout,vma,sign-off,15.2,0,4.9,0,0,2116.9,"make signoff from a clean checkout of 493ebac in 182 min, its steps side by side; all six levels SIGNOFF PASS; every final DEF byte for byte as cached; make signoff-checks 6 passed 1 open; --release passes at every level"
 release 2.0 clean checkout,vma_eco,sign-off,15.2,0,5.1,0,0,2117.0,"same run; kill_top with two delay cells as before; make signoff-checks-eco 6 passed 1 open"
 release 2.0 clean checkout,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"same run; make signoff-checks-row 8 of 8"
+one top route at a time,vma,sign-off,15.2,0,4.9,0,0,2116.9,"make signoff from a clean checkout of 7ce7529 in 203 min, the tops routed one after the other; all six levels SIGNOFF PASS; runs/signoff.csv unchanged by --record; peak 24.3 GB of resident memory, a top's sign-off run beside the next top's route"
+one top route at a time,vma_eco,sign-off,15.2,0,5.1,0,0,2117.0,"same run; make signoff-checks-eco 6 passed 1 open"
+one top route at a time,vma_row,sign-off,6.8,0,14.6,0,0,2227.6,"same run; make signoff-checks-row 8 of 8"
